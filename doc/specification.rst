@@ -129,11 +129,13 @@ For path ``j`` (1 to 4) of station ``s``:
 #. Tap. ``t_j`` is the tap with the largest magnitude in the station's current profile,
    the lowest tap on a tie.
 #. Fine rounds. Round one has spacing ``g = ceil(64 / LANES)`` and centre
-   ``m = 64 * (window_s + t_j)``. Lane ``i`` tests ``d_i = m + (i - floor(LANES / 2)) * g``. The
-   best candidate is the one with the largest magnitude, the lowest lane on a tie. While
-   ``g > 1``, the next round has spacing ``ceil(g / LANES)`` and the best candidate as centre.
-   The round with ``g = 1`` is the last. At eight lanes the spacings are 8 and 1, at six and
-   seven lanes 11 (or 10), 2 and 1.
+   ``m = 64 * (window_s + t_j)``. Lane ``i`` tests ``d_i = m - ceil((LANES - 1) * g / 2) + i * g``,
+   so the candidates stand at the centres of ``LANES`` equal cells around ``m``, for an even
+   lane count too. The best candidate is the one with the largest magnitude, the lowest lane
+   on a tie. While ``g > 1``, the next round has spacing ``ceil(g / LANES)`` and the best
+   candidate as centre, which places its candidates across the best candidate's cell. The
+   round with ``g = 1`` is the last. At eight lanes the spacings are 8 and 1 (offsets -28 to
+   +28, then -4 to +3), at six and seven lanes 11 (or 10), 2 and 1.
 #. Path. The path's delay ``d_j`` and amplitude ``A_j = (I, Q)`` are those of the best
    candidate of the last round.
 #. Profile update (paths 1 to 3). For each tap ``t`` of the station, with

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, and again by a
+second reading of the plan. Each finding below is retold with its failing case, its
+severity, the fix taken and the test or run that would fail without the fix. Test names
+are runs of the top-level testbench (``+test=NAME``) or project scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The canceller reads two stations' taps on consecutive edges and a pause freezes the
+       consumer between them. A capture register that keeps running takes the second word
+       over the first, which is lost on resume.
+     - high
+     - Capture registers freeze with their consumer. Each SRAM wrapper has a one-word hold
+       register for a read that completes on the freeze edge, delivered first on resume.
+     - ``pause_aimed`` (short pauses swept across the cancellation and profile scans of a
+       four-station round), ``pause_random``
+   * - R2
+     - With side columns at full height the north band cannot hold eight lanes and the
+       search units (78 to 85% after scan and repair).
+     - high
+     - Macro row flush with the west edge, a 50 um east column for the search units, lanes
+       across the full width of the north band. The placement reports each region's
+       density.
+     - placement run record (region density, congestion)
+   * - R3
+     - Fine rounds of a fixed eight candidates make six and seven lanes miss their scaled
+       round targets, and leave lanes idle at nine and ten.
+     - high
+     - A fine round has exactly ``LANES`` candidates and the spacing shrinks by ``ceil(g /
+       LANES)``. The target scales as ``64,000 * 8 / LANES``.
+     - ``workload`` (``FIGURE round_cycles``), model at the chosen ``LANES``
+   * - R4
+     - A reset synchronizer on ``hresetn`` keeps the register file in reset for two edges
+       after release and drops a transfer that starts at once.
+     - high
+     - ``hresetn`` is the synchronous reset of the hclk domain, used directly and timed as an
+       AHB-Lite input.
+     - ``fabric_reset`` (access in the first cycle after release, read back)
+   * - R5
+     - A pause that drops ``res_valid`` either sends a result twice or withdraws it.
+     - medium
+     - The FIFO read side and the result port register are not frozen.
+     - ``results_backpressure`` (result waiting through a pause with ``res_ready`` high and
+       low, assertion that ``res_valid`` holds until its transfer)
+   * - R6
+     - After a four-station round, a single-station round subtracts the stale profiles of
+       the absent stations.
+     - medium
+     - Absent stations contribute nothing and their profile words are never read.
+     - ``workload`` (four stations, then the ``stale`` single-station round), gate-level runs
+       from random memory contents
+   * - R7
+     - ``hresetn`` between the request edge and the core's copy gives a mix of written and
+       default configuration.
+     - medium
+     - A fabric reset alone keeps the configuration registers. They reset only when the core
+       is in reset too.
+     - ``fabric_reset`` (``hresetn`` in each cycle of the start handshake)
+   * - R8
+     - The stage budget assumed 45 ps clock to output. SDFHx1 gives 70 ps at SS, which
+       leaves no room for a one-stage multiply.
+     - medium
+     - Two-stage lane multiplier, budget from the Liberty figures.
+     - placed timing of the lanes in the trial netlist run
+   * - R9
+     - ``cells = 100000`` lets a netlist three times the estimate pass, and ``h*`` matched the
+       clock and reset.
+     - medium
+     - AHB-Lite ports named one by one. The cell ceiling stays at twice the estimate, and
+       the placed count is reported against 50,000.
+     - cell count in every run record, outline fixed at RTL freeze
+   * - R10
+     - Fine passes cannot overlap, so they cost about 1,025 cycles, not 1,010.
+     - low
+     - The round estimate counts them at that cost.
+     - ``workload`` (``FIGURE round_cycles``)
+   * - R11
+     - A reset synchronizer of plain flops lets the ports accept transfers for three edges
+       after ``rst_n`` falls.
+     - medium
+     - Superseded by S4 below: the reset is sampled on both edges, so the ports change
+       only on clock edges, and transfers in the two cycles before the reset takes effect
+       are lost with the aborted round. The ingest then waits for ``est_first``.
+     - ``core_reset`` (no transfer while the core is in reset, beats resumed after it)
+   * - R12
+     - The kit's 256x128 model ORs each write into the old word, so the residual bank of
+       path 4 holds ``r1 | r3``.
+     - medium
+     - Our own overwriting models of both macros, named as the macro models everywhere.
+     - ``paths`` (``fourpath``, every residual bank in use), four-state simulation
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Taps were ranked once, before any path was subtracted. A strong path at 10.5 samples
+       gives 0.65 at taps 10 and 11 and 0.22 at taps 9 and 12, which hide a direct path of
+       0.12 at tap 5, so the block reports 10.5.
+     - high
+     - After each path its response, from a 512-entry kernel table, is subtracted from the
+       station's profile, and the next tap is the strongest of what remains.
+     - ``paths`` (``sidelobe`` case, which the model reports at 5 samples)
+   * - S2
+     - A fabric reset during a pause clears the request while the core still holds its
+       acknowledge, so a second start is taken as accepted and never runs.
+     - medium
+     - The acknowledge synchronizer has no reset and ``BUSY`` is the request or the
+       synchronized acknowledge, so a new ``START`` gets an ERROR until the core's round
+       has ended.
+     - ``fabric_reset`` (``hresetn`` during a long pause)
+   * - S3
+     - A core reset during a pause reaches only the flops that are still clocked, so the
+       result FIFO pointers disagree and the round carries on.
+     - medium
+     - A core reset opens every clock gate. SRAM chip enables stay low in reset.
+     - ``core_reset_pause``
+   * - S4
+     - An asynchronously asserted reset gates ``est_ready`` and ``res_valid`` at any point in
+       the cycle, inside the neighbour's setup window.
+     - medium
+     - ``rst_n`` is sampled on two clk edges for assertion and release alike, and the ports
+       are gated by that registered reset.
+     - ``core_reset``, port timing in sign-off
+   * - S5
+     - After a core reset in mid-ingest, the estimator goes on with beat 100 and every later
+       round is misaligned, because the port has no first-beat marker.
+     - medium
+     - New input ``est_first``. After a reset each station's beats are discarded until its
+       next ``est_first``.
+     - ``core_reset`` (beats resumed after the reset)
