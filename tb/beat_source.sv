@@ -28,7 +28,6 @@ module beat_source (
   int           counters [4];
   int           accepted;
   int           first_cycle;
-  int           last_cycle;
   int           gap_percent;
   int           gap_longest;
   int           gap_left;
@@ -42,7 +41,6 @@ module beat_source (
     position     = 0;
     accepted     = 0;
     first_cycle  = 0;
-    last_cycle   = 0;
     gap_percent  = 0;
     gap_longest  = 1;
     gap_left     = 0;
@@ -174,7 +172,6 @@ module beat_source (
       accepted++;
       if (accepted == 1)
         first_cycle = cycle;
-      last_cycle = cycle;
       if (complete())
         done = 1'b1;
       if (gap_percent > 0 && int'(next_random() % 100) < gap_percent)

@@ -686,14 +686,16 @@ module ranging_estimator_tb;
   endtask
 
   // TEST: AIMED PAUSES
-  // Offsets come from the cycle budget of a four-station round: 996 ingest beats, the coarse
-  // passes of about 1,020 cycles each, about 600 cycles of cancellation, then per path about
-  // 110 cycles of tap scan and profile update around its fine passes. The dense windows
-  // widen with distance from the start to cover the error of the estimate.
-  localparam int INGEST_CYCLES = 996;
-  localparam int PASS_CYCLES   = 1020;
-  localparam int CANCEL_CYCLES = 600;
-  localparam int SCAN_CYCLES   = 110;
+  // Offsets come from the cycle budget of a four-station round: 996 ingest beats, coarse
+  // passes back to back at about 1,000 cycles, about 600 cycles of cancellation, then per
+  // path about 110 cycles of tap scan and profile update around its fine passes of about
+  // 1,025 cycles. The dense windows widen with distance from the start to cover the error
+  // of the estimate.
+  localparam int INGEST_CYCLES      = 996;
+  localparam int COARSE_PASS_CYCLES = 1000;
+  localparam int FINE_PASS_CYCLES   = 1025;
+  localparam int CANCEL_CYCLES      = 600;
+  localparam int SCAN_CYCLES        = 110;
 
   function automatic int coarse_passes();
     return 4 * ((32 + lanes - 1) / lanes);
@@ -708,11 +710,11 @@ module ranging_estimator_tb;
       spacing = (spacing + lanes - 1) / lanes;
       rounds++;
     end
-    return rounds * PASS_CYCLES + SCAN_CYCLES;
+    return rounds * FINE_PASS_CYCLES + SCAN_CYCLES;
   endfunction
 
   function automatic int cancel_start();
-    return INGEST_CYCLES + coarse_passes() * PASS_CYCLES;
+    return INGEST_CYCLES + coarse_passes() * COARSE_PASS_CYCLES;
   endfunction
 
   function automatic logic in_dense_window(input int offset);
@@ -740,7 +742,7 @@ module ranging_estimator_tb;
     for (int beat = 37; beat < INGEST_CYCLES; beat += 131)
       candidates.push_back(beat * 4 + 1 + (beat % 3));
     for (int pass = 1; pass < coarse_passes(); pass++) begin
-      boundary = INGEST_CYCLES + pass * PASS_CYCLES;
+      boundary = INGEST_CYCLES + pass * COARSE_PASS_CYCLES;
       candidates.push_back((boundary - 12) * 4 + 1);
       candidates.push_back((boundary - 3) * 4 + 2);
       candidates.push_back((boundary + 5) * 4 + 3);

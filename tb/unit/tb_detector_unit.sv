@@ -98,7 +98,7 @@ module tb_detector_unit;
   logic [63:0] last_data = '0;
 
   always @(posedge clk) begin
-    if (!last_reset) begin
+    if (!last_reset || !rst_n) begin
       if (res_valid) begin
         $display("ERROR res_valid high after a reset edge");
         errors++;
