@@ -74,8 +74,10 @@ Address      Register          Access  Fields
 Configuration registers (``MASK``, ``THRESHOLD``, ``WINDOW_s``, ``COUPLING_s_o``) reset to 0.
 
 ``BUSY`` is high from an accepted ``START`` until the core has ended the round and the
-handshake has returned. While ``BUSY`` is high, a write to a configuration register or a
-write of 1 to ``START`` gets an ERROR response and has no effect. Reads, and writes to
+handshake has returned. While ``BUSY`` is high, a write to a configuration register or to
+``CONTROL`` gets an ERROR response and has no effect, whatever its data. The refusal is
+decided in the address phase, so the transfer right after an accepted ``START`` already
+sees ``BUSY``. Reads, and writes to
 ``STATUS``, are always allowed. ``CORE_RESET`` shows the core reset as seen through its
 synchronizer, and ``CORE_RESET_SEEN`` is set while it is high.
 
@@ -132,7 +134,7 @@ Outcomes where requests meet
 Case                                                 Outcome
 ===================================================  ============================================
 configuration write while ``BUSY``                   ERROR, the register keeps its value
-``START`` while ``BUSY``                             ERROR, no new round
+``CONTROL`` write while ``BUSY``                     ERROR, no new round
 beat for a complete station                          accepted and discarded
 second ``est_first`` for an incomplete station        the station's stream restarts at word 0
 result waiting when ``pause`` rises                  stays offered; a transfer completes as usual

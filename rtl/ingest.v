@@ -54,6 +54,7 @@ module ingest (
   // COMPLETION
   reg all_complete;
   integer index;
+  integer station_index;
 
   always @(*) begin
     all_complete = 1'b1;
@@ -212,10 +213,10 @@ module ingest (
       if (ingest_start) begin
         counts <= 32'd0;
       end else if (accepted) begin
-        if (restart)
-          counts[8 * head_station +: 8] <= 8'd1;
-        else
-          counts[8 * head_station +: 8] <= head_count + 8'd1;
+        for (station_index = 0; station_index < 4; station_index = station_index + 1) begin
+          if (head_station == station_index)
+            counts[8 * station_index +: 8] <= restart ? 8'd1 : head_count + 8'd1;
+        end
       end
 
       write_we <= accepted;

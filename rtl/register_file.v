@@ -67,10 +67,9 @@ module register_file (
   wire write_phase = data_valid & data_write;
   wire read_phase  = data_valid & ~data_write;
 
-  // START is judged on hwdata, which only arrives in the data phase. A refused START
-  // therefore drives the first ERROR cycle straight from hwdata[0].
+  // A CONTROL write while BUSY is refused in its address phase, whatever its data, so that
+  // no response depends on hwdata within the cycle.
   wire control_write  = write_phase & (data_word == WORD_CONTROL);
-  wire start_refused  = control_write & data_busy & hwdata[0];
   wire start_accepted = control_write & ~data_busy & hwdata[0];
   wire status_write   = write_phase & (data_word == WORD_STATUS);
 
@@ -85,6 +84,8 @@ module register_file (
 
   always @(*) begin
     config_word = 1'b0;
+    if (word == WORD_CONTROL)
+      config_word = 1'b1;
     if (word == WORD_MASK)
       config_word = 1'b1;
     if (word == WORD_THRESHOLD)
@@ -113,7 +114,7 @@ module register_file (
     end else begin
       data_valid   <= take_good;
       error_first  <= take_error;
-      error_second <= error_first | start_refused;
+      error_second <= error_first;
       if (take) begin
         data_write <= hwrite;
         data_word  <= word;
@@ -122,8 +123,8 @@ module register_file (
     end
   end
 
-  assign hreadyout = ~(error_first | start_refused);
-  assign hresp     = error_first | error_second | start_refused;
+  assign hreadyout = ~error_first;
+  assign hresp     = error_first | error_second;
 
   // START HANDSHAKE
   always @(posedge hclk) begin
@@ -166,6 +167,9 @@ module register_file (
   wire [1:0] coupling_other = other_below ? data_word[1:0] : data_word[1:0] - 2'd1;
   wire [3:0] coupling_entry = 4'd3 * {2'd0, data_word[3:2]} + {2'd0, coupling_other};
 
+  integer station;
+  integer entry;
+
   always @(posedge hclk) begin
     if (config_reset) begin
       mask      <= 4'd0;
@@ -177,10 +181,14 @@ module register_file (
         mask <= hwdata[3:0];
       if (data_word == WORD_THRESHOLD)
         threshold <= hwdata;
-      if (data_word[9:2] == 8'd1)
-        windows[10 * data_word[1:0] +: 10] <= hwdata[9:0];
-      if (coupling_word)
-        couplings[32 * coupling_entry +: 32] <= hwdata;
+      for (station = 0; station < 4; station = station + 1) begin
+        if ((data_word[9:2] == 8'd1) && (data_word[1:0] == station))
+          windows[10 * station +: 10] <= hwdata[9:0];
+      end
+      for (entry = 0; entry < 12; entry = entry + 1) begin
+        if (coupling_word && (coupling_entry == entry))
+          couplings[32 * entry +: 32] <= hwdata;
+      end
     end
   end
 

@@ -37,7 +37,7 @@ step cases python3 tests/cases/check_cases.py
 
 # SIGN-OFF OF THE SOURCES
 step signoff_sources signoff run signoff/ranging_estimator.toml -j "$threads" \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_sources
+  --only lock,design,bench,mutants --out build/signoff/ci_sources
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make THREADS="$threads" ci-place

@@ -50,18 +50,49 @@ module ranging_estimator_tb;
   logic [31:0]  hrdata;
   logic [7:0]   scan_out;
 
+  // OUTPUT SAMPLING
+  // The checkers read each output as it stood half a cycle before the edge. Reading the
+  // design's own nets at the edge races with its flops in a flattened netlist.
+  logic         dut_est_ready;
+  logic         dut_res_valid;
+  logic [63:0]  dut_res_data;
+  logic         dut_hreadyout;
+  logic         dut_hresp;
+  logic [31:0]  dut_hrdata;
+
+  initial begin
+    est_ready = 1'b0;
+    res_valid = 1'b0;
+    res_data  = 64'd0;
+    hreadyout = 1'b1;
+    hresp     = 1'b0;
+    hrdata    = 32'd0;
+  end
+
+  always @(negedge clk) begin
+    est_ready <= dut_est_ready;
+    res_valid <= dut_res_valid;
+    res_data  <= dut_res_data;
+  end
+
+  always @(negedge hclk) begin
+    hreadyout <= dut_hreadyout;
+    hresp     <= dut_hresp;
+    hrdata    <= dut_hrdata;
+  end
+
   ranging_estimator dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .est_valid  (est_valid),
-    .est_ready  (est_ready),
+    .est_ready  (dut_est_ready),
     .est_station(est_station),
     .est_first  (est_first),
     .est_data   (est_data),
     .pause      (pause),
-    .res_valid  (res_valid),
+    .res_valid  (dut_res_valid),
     .res_ready  (res_ready),
-    .res_data   (res_data),
+    .res_data   (dut_res_data),
     .hclk       (hclk),
     .hresetn    (hresetn),
     .hsel       (hsel),
@@ -71,9 +102,9 @@ module ranging_estimator_tb;
     .hsize      (hsize),
     .hwdata     (hwdata),
     .hready     (hready),
-    .hreadyout  (hreadyout),
-    .hresp      (hresp),
-    .hrdata     (hrdata),
+    .hreadyout  (dut_hreadyout),
+    .hresp      (dut_hresp),
+    .hrdata     (dut_hrdata),
     .scan_en    (1'b0),
     .test_mode  (1'b0),
     .scan_in    (8'h00),

@@ -285,7 +285,7 @@ module tb_register_file_unit;
     add_write(12'h008, 32'h5, 1'b1);
     add_read(12'h004, 1'b1, 32'h0000_0101);
     add_write(12'h000, 32'h1, 1'b1);
-    add_write(12'h000, 32'h0, 1'b0);
+    add_write(12'h000, 32'h0, 1'b1);
     add_write(12'h044, 32'h1234_5678, 1'b1);
     add_write(12'h040, 32'h1234_5678, 1'b0);
     add_write(12'h200, 32'h1234_5678, 1'b0);

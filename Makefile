@@ -1,0 +1,183 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN := ranging_estimator
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+
+# The functional SDC, or a bare two-clock stand-in while it is missing
+SDC_SOURCE := constraints/$(DESIGN).sdc
+SDC_FILE := $(if $(wildcard $(SDC_SOURCE)),$(SDC_SOURCE),$(BUILD)/stand_in.sdc)
+
+export FLOW_HOME THREADS SDC_FILE ECO_SCRIPT
+export RTL_FILES := $(RTL_FILES)
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+# LIBERTY
+# Yosys reads no gzip, so every corner's cell Liberty is unpacked under build.
+LIBERTY_GZ := $(foreach vt,LVT SLVT,$(foreach corner,SS FF TT,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2*.lib.gz)))
+LIBERTY := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(BUILD)/lib/%,$(LIBERTY_GZ))
+
+# STAGE INPUTS
+SETUP := flow/setup.tcl
+SYNTH_INPUTS := flow/synth.tcl $(SETUP) $(RTL_FILES)
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FILE) $(SETUP) \
+	$(wildcard flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FILE) $(SETUP) $(wildcard flow/place.tcl flow/scan.tcl)
+CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FILE) $(SETUP) flow/cts.tcl
+ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FILE) $(SETUP) flow/route.tcl
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SDC_FILE) $(SETUP) flow/final.tcl
+VIEWS_INPUTS := $(BUILD)/6_final.odb $(SDC_FILE) $(SETUP) flow/views.tcl
+ECO_SCRIPT ?=
+ECO_INPUTS := $(BUILD)/6_final.odb $(SDC_FILE) $(SETUP) flow/eco.tcl $(ECO_SCRIPT)
+
+.PHONY: all libs synth floorplan place cts route final views eco clean clean_synth clean_layout FORCE
+FORCE:
+
+all: final views
+
+libs: $(LIBERTY)
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+eco: $(BUILD)/7_eco.odb
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes. File dates alone can't tell,
+# because every checkout gives the sources new ones, so each stage hangs on a stamp that
+# holds its inputs' sha256 and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# RUN AND LOG
+# $(call run,NAME,COMMAND): log under build/flow/logs, with wall time and peak memory
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	/usr/bin/time -f "$(1): %e s wall, %M kB peak" -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+	@cat $(LOGS)/$(1).time | tee -a $(LOGS)/runtimes.txt
+endef
+
+# $(call openroad_stage,NAME,SCRIPT[,ENVIRONMENT])
+openroad_stage = $(call run,$(1),env $(3) $(OPENROAD) -exit -no_init -threads $(THREADS) $(2))
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(BUILD)/stand_in.sdc:
+	@mkdir -p $(@D)
+	printf '%s\n' \
+		'create_clock -name clk -period 892.857 [get_ports clk]' \
+		'create_clock -name hclk -period 2500 [get_ports hclk]' \
+		'set_clock_groups -asynchronous -group clk -group hclk' > $@
+
+# SYNTHESIS
+$(STAMPS)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.stamp | $(LIBERTY)
+	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
+
+# FLOORPLAN, PDN AND PLACEMENT
+$(STAMPS)/floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.stamp | $(LIBERTY)
+	$(call openroad_stage,2_floorplan,flow/floorplan.tcl)
+
+$(STAMPS)/place.stamp: $(PLACE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.stamp | $(LIBERTY)
+	$(call openroad_stage,3_place,flow/place.tcl)
+
+# CLOCK TREE, ROUTING AND FINISH
+$(STAMPS)/cts.stamp: $(CTS_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.stamp | $(LIBERTY)
+	$(call openroad_stage,4_cts,flow/cts.tcl)
+
+$(STAMPS)/route.stamp: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.stamp | $(LIBERTY)
+	$(call openroad_stage,5_route,flow/route.tcl)
+
+$(STAMPS)/final.stamp: $(FINAL_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.stamp | $(LIBERTY)
+	$(call openroad_stage,6_final,flow/final.tcl)
+
+# VIEWS
+# One session for each corner: with both loaded, the fast model would get the slow
+# clock-to-output. The slow session also writes the LEF, netlist and SPEF.
+$(STAMPS)/views.stamp: $(VIEWS_INPUTS) FORCE
+	$(stamp)
+
+$(VIEWS)/$(DESIGN)_slow.lib: $(STAMPS)/views.stamp | $(LIBERTY)
+	$(call openroad_stage,7_views_slow,flow/views.tcl,VIEW_CORNER=slow)
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(STAMPS)/views.stamp | $(LIBERTY)
+	$(call openroad_stage,7_views_fast,flow/views.tcl,VIEW_CORNER=fast)
+
+# ECO
+$(STAMPS)/eco.stamp: $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/7_eco.odb: $(STAMPS)/eco.stamp | $(LIBERTY)
+	$(call openroad_stage,7_eco,flow/eco.tcl)
+
+clean_synth:
+	rm -f $(BUILD)/1_synth.v $(STAMPS)/synth.stamp
+
+clean_layout:
+	rm -f $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds $(BUILD)/*.spef $(STAMPS)/*
+	rm -rf $(VIEWS)
+
+clean:
+	rm -rf $(BUILD)
+
+# CHECKS
+# Floorplan and scan targets on the placed database
+.PHONY: check-floorplan ci ci-place signoff checks
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# Continuous integration: sources, the flow through placement, early sign-off, targets
+ci-place: $(BUILD)/3_place.odb
+
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+# SIGN-OFF
+# Every stage from a clean checkout, the whole sign-off run and the project's own checks
+signoff: final views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) checks
+
+checks: check-floorplan
