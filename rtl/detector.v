@@ -292,8 +292,9 @@ module detector (
       out_data <= entries[64 * read_pointer[1:0] +: 64];
   end
 
+  // The registered core reset gates the port at once, one edge before it clears out_valid
   assign detector_busy = busy;
-  assign res_valid     = out_valid;
+  assign res_valid     = out_valid & rst_n;
   assign res_data      = out_data;
 
 endmodule

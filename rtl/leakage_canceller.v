@@ -381,10 +381,11 @@ module leakage_canceller #(
   // one is still in use. Once the first station's turn is over, every operand is present
   // and the operations run without a gap, so the operation at position p (target * n +
   // source) issues p cycles after position 0. A refill lands four cycles after its
-  // request, so slot m may be requested from position n(n - 1) + m - 3 on, which is three
-  // positions before its last use. A single station needs no such wait, because its one
-  // operation issues as soon as its operand lands and the refill lands at least a cycle
-  // later. The tap parity kept with each slot tells the current tap from the previous one.
+  // request, so slot m may be requested from position max(n, n(n - 1) + m - 3) on, at
+  // most three positions before its last use. A single station needs no such wait,
+  // because its one operation issues as soon as its operand lands and the refill lands at
+  // least a cycle later. The tap parity kept with each slot tells the current tap from the
+  // previous one.
   reg  [5:0]  read_tap;
   reg  [1:0]  read_slot;
   reg  [5:0]  op_tap;

@@ -1,15 +1,11 @@
-# Holds a placed database to the floorplan and scan targets. Run from the repository root:
-#   openroad -exit -no_init scripts/check_floorplan.tcl
-# PLACED_ODB and SCAN_CHAINS name other inputs than build/flow/3_place.odb and its chain list.
-# Every check prints PASS or FAIL, and any FAIL, or an input that can't be read, exits 1.
-
 set failures 0
-set results {}
+set passes 0
 
 proc verdict {name passed detail} {
-  global failures
+  global failures passes
   if {$passed} {
     puts [format "PASS %-26s %s" $name $detail]
+    incr passes
   } else {
     puts [format "FAIL %-26s %s" $name $detail]
     incr failures
@@ -17,8 +13,8 @@ proc verdict {name passed detail} {
 }
 
 proc finish {} {
-  global failures
-  puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+  global failures passes
+  puts "floorplan: $passes passed, $failures failed"
   exit [expr {$failures ? 1 : 0}]
 }
 
@@ -31,6 +27,7 @@ if {[catch {source flow/setup.tcl} message]} {
 }
 verdict settings 1 "flow/setup.tcl"
 
+# PLACED_ODB and SCAN_CHAINS point the check at other inputs than the flow's own.
 set odb_file [env_or PLACED_ODB $build_dir/3_place.odb]
 if {![file readable $odb_file] || [catch {read_db $odb_file} message]} {
   verdict database 0 "$odb_file can't be read"
@@ -354,7 +351,7 @@ set unenabled 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SE] getNet]
   set reached 0
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 10000 && $net ne "NULL"} {incr depth} {
     if {[lsearch -exact [$net getBTerms] $scan_enable] >= 0} { set reached 1; break }
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break

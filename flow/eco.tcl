@@ -1,0 +1,112 @@
+source flow/setup.tcl
+set start_db [env_or ECO_START $build_dir/6_final.odb]
+load_stage $start_db 1
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's own SPEF, one per corner, when given (ECO_SPEF_DIR holding slow.spef and
+# fast.spef), else the SPEF written beside the starting database. Extraction in this
+# session would drop the router's patches and break the reroute.
+set spef_dir [env_or ECO_SPEF_DIR ""]
+foreach corner $analysis_corners {
+  if {$spef_dir ne ""} {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  } else {
+    read_spef -corner $corner [file rootname $start_db].spef
+  }
+}
+report_stage 7_eco_start
+
+# SNAPSHOT
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] { lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName] }
+  foreach pin [$net getBTerms] { lappend pins [$pin getName] }
+  return [lsort $pins]
+}
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set start_nets [$net getName] [net_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# EDITS
+# Hand-written fixes go in the file named by ECO_SCRIPT; timing repair follows them.
+set eco_script [env_or ECO_SCRIPT ""]
+if {$eco_script ne ""} { source $eco_script }
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+
+# LEGALIZATION
+# Cells that are neither new nor resized are locked, so that only the changed ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} continue
+  if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 2]
+}
+check_placement -verbose
+
+# REROUTE
+# A net loses its wires when its pins changed or one of its cells moved or was resized.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    dict set changed_cells $name 1
+    continue
+  }
+  lassign [dict get $start_cells $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach pin [$net getITerms] {
+      if {[dict exists $changed_cells [[$pin getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 401 "[dict size $changed_cells] cells added, moved or resized; $rerouted nets rerouted"
+
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
+
+# FINISH
+filler_placement $fill_cells
+global_connect
+write_db $build_dir/7_eco.odb
+write_def $build_dir/7_eco.def
+write_verilog -remove_cells [list FILLER* $tap_cell] $build_dir/7_eco.v
+stream_gds $build_dir/7_eco.def $build_dir/7_eco.gds
+
+extract_and_annotate $build_dir/7_eco.spef
+report_stage 7_eco

@@ -1,0 +1,66 @@
+source flow/setup.tcl
+load_stage $build_dir/4_cts.odb 1
+
+# GLOBAL ROUTE
+# M2 and M3 carry the pin access, so they keep more room than the upper layers.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
+pin_access
+if {[catch {global_route -congestion_iterations 50 \
+      -congestion_report_file $report_dir/5_route_congestion.rpt -verbose} message]} {
+  write_db $build_dir/5_route_failed.odb
+  puts "Global route failed: $message"
+  puts "Overflow markers are in $report_dir/5_route_congestion.rpt"
+  exit 1
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage 5_global_route
+if {[worst_slack -max] < 5 || [worst_slack -min] < 15} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage 5_global_route_repaired
+}
+
+# ANTENNAS
+if {[check_antennas -report_file $report_dir/5_route_antennas_global.txt]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+}
+
+# DETAILED ROUTE
+detailed_route \
+  -output_drc $report_dir/5_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+set antennas [check_antennas -report_file $report_dir/5_route_antennas.txt]
+for {set round 0} {$antennas && $round < 3} {incr round} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route \
+    -output_drc $report_dir/5_route_drc.rpt \
+    -verbose 1
+  set antennas [check_antennas -report_file $report_dir/5_route_antennas.txt]
+}
+
+# REPORTS
+set violations 0
+if {[file exists $report_dir/5_route_drc.rpt]} {
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $report_dir/5_route_drc.rpt]]
+}
+report_stage 5_route
+set summary [open $report_dir/5_route_summary.txt a]
+puts $summary "router violations  $violations"
+puts $summary "antenna violations $antennas"
+close $summary
+if {$violations} {
+  utl::warn FLW 2 "detailed route left $violations violations, see $report_dir/5_route_drc.rpt"
+}
+
+write_db $build_dir/5_route.odb

@@ -1,0 +1,74 @@
+include = "signoff/ranging_estimator.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ranging_estimator.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ranging_estimator_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer with a mux, so the tester drives the core reset in step with clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.start_req_reg"]
+to = ["u_sequencer.u_request_sync.stage1_reg"]
+reason = "start request level from hclk into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.start_ack_reg"]
+to = ["u_register_file.u_ack_sync.stage1_reg"]
+reason = "start acknowledge level from the core back to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_synchronizer.stage2_reg"]
+to = ["u_register_file.u_core_reset_sync.stage1_reg"]
+reason = "core reset state returned to hclk for STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.cfg*"]
+to = ["u_sequencer.shadow*"]
+gated_by = ["u_sequencer.request_sync_reg"]
+reason = "configuration held still from the request to the end of the round and loaded once the synchronized request is seen"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched during placement, and functional mode holds scan_en and test_mode low"
+
+# POWER
+[power]
+workload = "test=workload"
