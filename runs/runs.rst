@@ -1,0 +1,18 @@
+Runs
+====
+
+=====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
+Run                    Stage       Cells     WNS (ps)    TNS (ps)    Hold      Ovfl   DRC          Area
+=====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
+synthesis, 8 lanes     synthesis   79,913                                                          10,895
+synthesis, 6 lanes     synthesis   70,324                                                          9,618
+trial placement, 8     placement   77,386    -161.0      -318.4      -14.3 FF  0 (1)  not run      11,539
+first placement, 6     placement   67,729    -646.6      -2,628,007  -14.3 FF         not run      10,234
+placement, 6 lanes     placement   68,082    +41.2       0           -14.5 FF         not run      10,217
+=====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
+
+WNS and TNS are for setup at the slow corner, hold at the fast corner, both before the
+clock tree. Area is standard-cell area in um2. (1) From a trial global route.
+
+Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
+``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``.
