@@ -181,3 +181,19 @@ signoff: final views
 	$(MAKE) checks
 
 checks: check-floorplan
+
+# NETLIST CHECKS
+.PHONY: check-cells check-pause check-four-state check-scan
+check-cells: | $(LIBERTY)
+	scripts/cell_models.sh
+
+check-pause: $(BUILD)/1_synth.v | $(LIBERTY)
+	python3 scripts/pause_freeze_check.py
+
+check-four-state: $(BUILD)/1_synth.v | $(LIBERTY)
+	scripts/four_state_sim.sh
+
+check-scan: $(BUILD)/3_place.odb | $(LIBERTY)
+	scripts/scan_shift_sim.sh
+
+checks: check-cells check-pause check-four-state check-scan

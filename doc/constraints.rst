@@ -109,7 +109,7 @@ From, to                                 Modes       Capturing registers
 =======================================  ==========  =====================================
 ``rst_n``, clk                           func        ``u_reset_synchronizer.stage1``
 hclk, clk                                func,       ``u_sequencer.u_request_sync.stage1``,
-                                         shift       ``u_sequencer.shadow_*``
+                                         shift       ``u_sequencer.shadow*``
 clk, hclk                                func,       ``u_register_file.u_ack_sync.stage1``,
                                          shift       ``u_register_file.u_core_reset_sync.stage1``
 =======================================  ==========  =====================================

@@ -49,8 +49,8 @@ These commands are run from the repository root.
 
 .. code-block:: sh
 
-   python3 model/ranging_model.py --lanes 8 --check tests/cases/workload4
-   python3 model/ranging_model.py --lanes 8 --run tests/cases/workload4 --trace
+   python3 model/ranging_model.py --lanes 6 --check tests/cases/workload4
+   python3 model/ranging_model.py --lanes 6 --run tests/cases/workload4 --trace
    python3 tests/cases/check_cases.py
    python3 tests/cases/gen_cases.py
    python3 model/gen_tables.py
@@ -61,7 +61,7 @@ format. ``--trace`` prints the trace before either. ``check_cases.py`` checks ev
 in a directory (default ``tests/cases``) and exits with 1 if any fails or if it finds no
 case.
 
-The committed results are for eight lanes. At another lane count the fine rounds differ,
+The committed results are for six lanes, the design's lane count. At another lane count the fine rounds differ,
 so ``gen_cases.py --lanes N --out DIR`` writes a separate set.
 
 The model takes the beats in station order, each station's stream starting with
@@ -103,13 +103,13 @@ Running the generator again gives identical files.
 Case            Mask    Purpose                                                   Reported
 ==============  ======  ========================================================  =============
 ``workload4``   0xF     2 to 4 paths a station, leakage, thresholds near 25%      211, 934,
-                                                                                  -345, 6683
+                                                                                  -345, 6685
 ``single0``     0x1     one station, for the pause regression                     111
 ``single1``     0x2     the same with another station and channel                 1541
-``single2``     0x4     the same with another station and channel                 -6117
+``single2``     0x4     the same with another station and channel                 -6115
 ``single3``     0x8     the same with another station and channel                 19520
-``fourpath``    0x2     four separated paths, so every residual bank is used      1235
-``sidelobe``    0x1     direct path at 5 samples (0.12) under the sidelobe of a   313
+``fourpath``    0x2     four separated paths, so every residual bank is used      1236
+``sidelobe``    0x1     direct path at 5 samples (0.12) under the sidelobe of a   320
                         reflection at 10.5 samples (1.0), threshold 26
 ``extremes_a``  0xF     thresholds 0 and 255, couplings of 0x7FFF and 0x8000,     -31701, 31490,
                         windows -512 and 480, clipped tones, every saturation     768, -511
@@ -118,6 +118,8 @@ Case            Mask    Purpose                                                 
 ``emptymask``   0x0     no beats taken, no result                                 none
 ``stale``       0x1     station 0 alone, to follow ``workload4``, with nonzero    2867
                         couplings to the absent stations
+``ties``        0xF     near-ties of taps after cancellation and after the first  -420, 321,
+                        profile update, and a path 36/64 sample below the window  320, 320
 ==============  ======  ========================================================  =============
 
 Delays are in 1/64 sample, one per station in the mask. The first paths of ``workload4`` are
@@ -130,13 +132,11 @@ Expected behaviour
 
 Some results follow from the arithmetic and are not errors of the block.
 
-* At an even lane count the fine grid is not symmetric. At eight lanes round one reaches
-  ``m - 32`` to ``m + 24`` and round two adds ``-4`` to ``+3``, so a path 28 to 32 units above
-  the centre of its tap is found 1 to 5 units low. At six lanes the error reaches 4 units.
-  At seven, nine and ten lanes a clean single path is found within 1 unit. In
-  ``sidelobe`` the reflection at 672 is found at 667.
-* Without the profile update every path of ``sidelobe`` would be searched at tap 10, and
-  the block would report 667. With it, path 2 is searched at tap 5 and 313 is reported.
+* Fine candidates stand at the centres of equal cells around each round's centre, so at
+  six lanes a clean single path is found within 1 unit of 1/64 sample.
+* Without the profile update every path of ``sidelobe`` would be searched at the taps of
+  the reflection at 10.5 samples, and the block would report it. With the update, path 2
+  is searched at tap 5 and 320 is reported.
 * Delays are compared as signed numbers, so a path just past 512 samples wraps to about
   -512 and is reported as the earliest. In ``extremes_b`` station 2 reports -32627 (514.2
   samples) although a path at 509.7 samples is found too.

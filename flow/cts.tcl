@@ -16,12 +16,15 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
+# The free-running registers get a sparse tree of their own. Without buffers along its
+# long wires, the registers in the bank channels came 70 ps late.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
+  -distance_between_buffers [env_or CTS_BUFFER_DISTANCE 40] \
   -balance_levels \
   -repair_clock_nets
 
@@ -60,11 +63,12 @@ foreach inst [$block getInsts] {
   if {[dict get $free_nets [$net getName]]} { lappend register_pins $pin }
 }
 
-# Each macro gets a buffer of its own beside its clock pin, in parallel with a buffer on
-# the path to the nearest free-running register. That buffer is the deepest one whose
-# input, at the fast corner, is ahead of the registers' mean arrival by the lead. A macro
-# clocked ahead of its request registers needs far fewer hold buffers on its inputs, and
-# its read path has slack to spare.
+# Each macro gets a buffer of its own in parallel with a buffer on the path to the nearest
+# free-running register: the deepest one whose input, at the fast corner, is ahead of the
+# registers' mean arrival by the lead. A macro clocked ahead of its request registers needs
+# fewer hold buffers on its inputs, and its read path has slack to spare. The new buffer
+# stands beside the one it mirrors, so that the long wire to the macro hangs on its own
+# output and not on the trunk.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set macro_clock_lead [env_or MACRO_CLOCK_LEAD 45]
@@ -114,7 +118,7 @@ foreach {macro_pin original_net} $macro_clock_pins {
     [$buffer findITerm A] connect [[$mirror findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $macro_pin connect $net
-    $buffer setLocation $macro_x $macro_y
+    $buffer setLocation {*}[$mirror getLocation]
     $buffer setPlacementStatus PLACED
     puts "[[$macro_pin getInst] getName]: clock beside [$mirror getName]"
   }

@@ -67,7 +67,7 @@ reason = "configuration held still from the request to the end of the round and 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched during placement, and functional mode holds scan_en and test_mode low"
+reason = "the flow swaps in the scan flops at the floorplan and stitches them during placement, and functional mode holds scan_en and test_mode low"
 
 # POWER
 [power]

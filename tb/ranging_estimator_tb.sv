@@ -1452,6 +1452,8 @@ module ranging_estimator_tb;
     finish_round();
     u_source.gaps(0, 1);
     u_sink.ready_always();
+
+    run_case("ties");
   endtask
 
   // TEST: CORE RESET DURING A PAUSE
@@ -1539,7 +1541,7 @@ module ranging_estimator_tb;
       "both_resets":          return 70000;
       "ahb":                  return 90000;
       "extremes":             return 170000;
-      "paths":                return 80000;
+      "paths":                return 150000;
       "core_reset_pause":     return 90000;
       default:                return 1000;
     endcase

@@ -199,9 +199,26 @@ def stale():
     return case
 
 
+# Station 0 has its one path 36/64 sample below tap 0, so lane 0 wins every fine round.
+# The other amplitudes are trimmed to a few LSBs of a tie. In station 1 the path at 5
+# samples comes within about 230 LSB of the one at 24 in magnitude after the first
+# profile update, and is found third. Stations 2 and 3 tie taps 5 and 20 of the
+# cancelled profile, exactly in station 2 and one LSB apart in station 3, which also
+# takes couplings from the others.
+def ties():
+    case = Case('ties', 1301, 0xF)
+    case.station(0, -6, 128, [(-6.5625, polar(1.0, 40))])
+    case.station(1, 0, 64, [(20.00, polar(1.0, 0)), (24.00, polar(0.6, 180)),
+                            (5.00, polar(0.56503, 120))])
+    case.station(2, 0, 40, [(5.00, polar(1.01670353, 10)), (20.00, polar(1.0, 200))])
+    case.station(3, 0, 40, [(5.00, polar(1.02656104, 10)), (20.00, polar(1.0, 200))])
+    case.coupling_words = {(3, 0): 0x00C0FF40, (3, 1): 0xFF800100, (3, 2): 0x01400080}
+    return case
+
+
 def all_cases():
     return [workload4(), single(0), single(1), single(2), single(3), fourpath(), sidelobe(),
-            extremes_a(), extremes_b(), emptymask(), stale()]
+            extremes_a(), extremes_b(), emptymask(), stale(), ties()]
 
 
 # OUTPUT

@@ -1,0 +1,154 @@
+Netlist checks
+==============
+
+The ranging estimator is hardened as a flat netlist of ASAP7 cells, clock gates and seven
+SRAM macros. Three properties of that netlist are not covered by sign-off: the pause
+freeze, the reset from an unknown state and the scan shift. We check them with our own
+scripts, run from the repository root. Each prints one ``PASS`` or ``FAIL`` line for each
+judgement and a summary line, and exits with 1 on any failure. A check that cannot run,
+for a missing input, a tool error, a line it cannot parse or a time-out, fails as well.
+
+================  ===========================================  ============================
+Check             Command                                      Run time
+================  ===========================================  ============================
+cell models       ``scripts/cell_models.sh``                   2 s
+pause freeze      ``python3 scripts/pause_freeze_check.py``    7 min, of which 3 for the
+                                                               Verilator build, which is
+                                                               kept while its inputs stay
+                                                               the same
+four-state reset  ``scripts/four_state_sim.sh``                20 s
+scan shift        ``scripts/scan_shift_sim.sh``                6 min
+================  ===========================================  ============================
+
+The pause and four-state checks read ``build/flow/1_synth.v``, and the scan check
+``build/flow/3_place.odb`` with its chain list. All outputs go under ``build/checks``.
+``--netlist`` (pause), ``NETLIST`` (four-state), and ``PLACED_ODB``, ``SCAN_NETLIST`` and
+``SCAN_CHAINS`` (scan) point the checks at other inputs.
+
+Cell models
+-----------
+
+The simulation models of the kit cells are written at run time and never committed.
+Yosys reads the typical Liberty of the LVT and SLVT cells (``read_liberty`` without
+``-lib``) and writes a behavioural module for each combinational cell, flop and latch. The unpacked Liberty under ``build/flow/lib`` must exist, so ``make libs`` runs
+first.
+
+Yosys can't read the statetable of the ICG cells and skips them. ``ICGx1_ASAP7_75t_L`` is
+therefore modelled by hand under ``tb/models/cells`` as a latch that is open while ``CLK``
+is low and holds ``ENA | SE``, followed by an AND with ``CLK``. A spot-check bench
+confirms that:
+
+* ``DFFHQNx1`` starts at X and gives ``QN = !D`` on the rising edge only
+* ``SDFHx1`` takes ``!D`` with ``SE`` low and ``!SI`` with ``SE`` high
+* the clock gate neither cuts a pulse short nor starts one when ``ENA`` changes while
+  ``CLK`` is high, and ``SE`` opens it
+* a few combinational cells follow their truth tables and pass X on
+
+Pause freeze
+------------
+
+The *Ranging estimator specification* (Pause) has ``pause`` registered at its pin on
+edge 1 and copied into the region registers on edge 2, so a flop outside the exempt list
+holds its value from edge 3 until the edge after the one that samples ``pause`` low. The
+check measures this on the synthesized netlist, where each flop is a cell.
+
+The testbench can't look inside the design, so a wrapper top (``tb/pause_freeze_dump.v``)
+instantiates it unchanged and probes the ``QN`` pin of each flop and the chip enable of
+each SRAM macro by hierarchical reference. The probe list is generated from the netlist.
+Verilator builds the netlist with the testbench, because Icarus can't read the
+testbench, and runs ``+test=pause_random +seed=11 +lanes=6 +period_ns=0.892857``. The
+probes follow the flops only from the rise of ``pause`` to the sixth edge after the last
+one that samples it high, which keeps the VCD to about 10 MB.
+
+Verilator starts all variables at ones (``+verilator+rand+reset+1``), so the flops start
+with Q low, as in the RTL run. At zeros the netlist offers a result before the
+first edge, and the testbench counts it.
+
+The script reads the dump and, for every pause episode:
+
+* numbers the edges from the first one that samples ``pause`` high (edge 1)
+* fails any change of a frozen flop from edge 3 to the edge after the release, and prints
+  the flop and the clk cycle
+* fails an SRAM chip enable seen high on those edges
+* takes the freeze latency as one more than the last edge with a frozen flop changing,
+  which must not exceed 3
+
+An episode with ``rst_n`` low on any edge from two before it to its end is left out and
+counted, since a core reset opens all clock gates. The randomized run has none. The check also
+fails if no episode is judged, if one is not covered by the dump, or if the testbench
+reports an error.
+
+Flops are exempt by their register name, without bit index and ``_reg`` suffix:
+
+=============================================================  ===========================
+Register names                                                 Reason
+=============================================================  ===========================
+``u_sequencer.pause_pin``, ``u_sequencer.run_*_q``             pause pipeline
+``u_reset_synchronizer.*``                                     reset synchronizer
+``u_ingest.est_ready``, ``port_valid``, ``port_station``,      ingest port register and
+``port_first``, ``port_data``                                  ``est_ready``
+``u_ingest.fill``, ``write_pointer``, ``read_pointer``,        skid buffer and its
+``entry_station``, ``entry_data``, ``g_entry[k].first``        pointers
+``u_detector.read_pointer``, ``out_valid``, ``res_data``       result FIFO read pointer and
+                                                               result port register
+``u_sequencer.u_request_sync.stage1``,                         start request synchronizer
+``u_sequencer.request_sync``
+``u_register_file.*``                                          hclk domain with its
+                                                               synchronizers
+``read_pending``, ``hold_word``, ``hold_valid`` of the six     SRAM wrapper hold path
+256x128 wrappers and ``u_leakage_canceller.u_profile_memory``
+=============================================================  ===========================
+
+A pattern that matches no flop fails the check, since the names have then moved and the
+list must be updated. Limits:
+
+* The check sees only what the randomized run exercises. A flop that happens not to
+  change in a pause is not proven frozen.
+* It is a zero-delay simulation. Hold and clock-gate timing belong to static timing.
+* The chip enable is watched at the macro pin, but the macro contents are not.
+
+Four-state reset
+----------------
+
+Icarus simulates the synthesized netlist with all flops, latches and SRAM words at X. Both
+resets are applied together from time 0 for their minimum lengths (``rst_n`` 16 clk
+cycles, ``hresetn`` 5 hclk cycles, as given in *Interface*, Resets) with both clocks
+running. The run lasts about 340 clk cycles and reads ``STATUS`` twice. It fails when:
+
+* ``est_ready`` or ``res_valid`` is X or Z on any clk edge from the third on, or high while
+  ``rst_n`` is low
+* ``hreadyout`` or ``hresp`` is X or Z on any hclk edge from the second on
+* a ``STATUS`` read is not OKAY or has an unknown bit, or shows ``BUSY``
+
+``res_data``, ``hrdata`` outside the reads and ``scan_out`` are only reported. Note that
+Icarus treats a rise from X as a clock edge, so a flop behind a clock gate with an
+unknown enable still loads its reset value. The check is optimistic there, and the
+gates' enables are not checked for X.
+
+Scan shift
+----------
+
+The floorplan stage swaps all flops except the synchronizer stages for ``SDFHx1``, and
+placement stitches eight chains, each within one clock domain, and writes the chain list
+to ``build/flow/reports/scan_chains.txt``. The check writes the stitched netlist from
+``build/flow/3_place.odb`` with OpenROAD (``scripts/scan_netlist.tcl``) and simulates it in
+Icarus with ``scan_en`` and ``test_mode`` high and both clocks at 10 ns.
+
+Before simulating, the chain list must declare chains 0 to 7, list consecutive positions
+for each, and hold as many flops as the netlist has scan flops. Cells without a model and
+without pins (taps, fillers) get empty modules.
+
+Each chain first takes zeros until it is full, then one walking one, seven zeros and
+``0011`` repeated. Each stage inverts, so the output after edge ``t`` is the bit taken on
+edge ``t - length + 1``, inverted when the length is odd. A chain passes when:
+
+* the walking one leaves it exactly its listed length after it went in
+* each output bit from the first full chain to the end (about 1,500 on a clk chain)
+  matches the shifted pattern with the polarity of its length
+
+Limits:
+
+* Only the shift is simulated. Capture with ``scan_en`` low and the test-mode reset
+  bypass are not.
+* The run is zero-delay at 10 ns, so it proves the connections and the order, not shift
+  timing.

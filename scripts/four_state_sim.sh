@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+netlist=${NETLIST:-build/flow/1_synth.v}
+work=build/checks/four_state
+mkdir -p "$work"
+started=$SECONDS
+
+fail() {
+  echo "FAIL $1"
+  echo "four-state check: failed"
+  exit 1
+}
+
+# CELL MODELS
+scripts/cell_models.sh > "$work/cell_models.log" 2>&1 || fail "cell_models see $work/cell_models.log"
+test -f "$netlist" || fail "netlist $netlist is missing"
+
+# COMPILE
+if ! timeout 600 iverilog -g2005 -o "$work/four_state.vvp" -s four_state_tb \
+    build/checks/cells/asap7_cells.v tb/models/cells/ICGx1_ASAP7_75t_L.v \
+    tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v "$netlist" tb/four_state_tb.v \
+    > "$work/compile.log" 2>&1; then
+  fail "compile Icarus could not build $netlist, see $work/compile.log"
+fi
+echo "PASS compile $netlist with the cell models, $((SECONDS - started)) s"
+
+# SIMULATE
+timeout 600 vvp -n "$work/four_state.vvp" > "$work/sim.log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL) |^     ' "$work/sim.log"
+test $status -eq 0 || fail "simulation exit status $status, see $work/sim.log"
+grep -q '^four-state check: all passed' "$work/sim.log" || fail "summary not all passed, see $work/sim.log"
+echo "four-state check: all passed in $((SECONDS - started)) s"
