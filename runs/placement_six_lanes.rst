@@ -38,3 +38,7 @@ synthesis record. The layout picture is ``runs/place.png``.
 Not checked at this stage: clock skew, routing, IR drop. The floorplan and scan target
 check (``scripts/check_floorplan.tcl``) passed 16 of 16 on the eight-lane trial
 placement; on this database it is run by CI.
+
+The placement was repeated at commit 35f7d09, with the final RTL of this round (the indexed
+writes as loops, the detector's reset gating), for the clock tree run: 67,550 cells,
++25.2 ps of setup at SS, densities within 0.5 points of those above.

@@ -9,10 +9,13 @@ synthesis, 6 lanes     synthesis   70,324                                       
 trial placement, 8     placement   77,386    -161.0      -318.4      -14.3 FF  0 (1)  not run      11,539
 first placement, 6     placement   67,729    -646.6      -2,628,007  -14.3 FF         not run      10,234
 placement, 6 lanes     placement   68,082    +41.2       0           -14.5 FF         not run      10,217
+placement, 35f7d09     placement   67,550    +25.2       0           -14.3 FF         not run      10,179
+clock tree, 6 lanes    cts         77,449    +11.9       0           +12.9 FF         not run      11,488
+global route, 6 lanes  groute                +6.1        0           +11.1 FF  0      not run
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
-WNS and TNS are for setup at the slow corner, hold at the fast corner, both before the
-clock tree. Area is standard-cell area in um2. (1) From a trial global route.
+WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
+are before the clock tree, with ideal clocks. Area is standard-cell area in um2. (1) From a trial global route.
 
 Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
-``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``.
+``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``, ``clock_tree_and_global_route.rst``.

@@ -9,21 +9,24 @@ signed delay in 1/64 sample with its amplitude.
 
 ![Placed layout](runs/place.png)
 
-**Status: not signed off.** The RTL is complete and passes its testbench; the layout has
-been taken through placement. Clock tree, routing, GDS and the whole sign-off run are
-open. The figures below come from the RTL of commit e255699 and the runs recorded in `runs/`.
+**Status: not signed off.** The RTL is complete and passes its testbench and the mutation
+check. The layout has been taken through clock tree synthesis and global routing with no
+overflow. Detailed routing, GDS, the hand-off views and the whole sign-off run are open.
+The figures below come from the RTL of commit 35f7d09 (placement of commit e255699 where a
+row says so) and the runs recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | +41.2 ps setup after placement, ideal clocks | runs/placement_six_lanes.rst |
-| Fabric clock | 400 MHz | placed: met | runs/placement_six_lanes.rst |
+| Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | +6.1 ps setup, +11.1 ps hold (FF) after global route, estimated parasitics | runs/clock_tree_and_global_route.rst |
+| Fabric clock | 400 MHz | met after global route | runs/clock_tree_and_global_route.rst |
 | Round length | 64,000 cycles at 8 lanes, 85,333 at 6 | 76,602 cycles | bench `workload`, sign-off `bench_round_cycles` |
-| Results | bit-exact against the reference model | all 11 runs pass on the RTL | sign-off `bench` |
+| Results | bit-exact against the reference model | all 11 runs pass on the RTL, mutants 26 of 30 and 18 of 20 caught | sign-off `bench`, `mutants` |
 | Lane count | 6 to 10 | 6 | runs/synthesis_lane_count.rst |
-| Placed cells | about 50,000 | 68,082, 36% over | runs/placement_six_lanes.rst |
+| Placed cells | about 50,000 | 67,550 placed, 77,449 after the clock tree and 7,795 hold buffers | runs/placement_six_lanes.rst |
 | Outline | 3:2 at 56% starting utilization | 221.616 x 147.960 um core, 55.9% | doc/floorplan.rst |
 | SLVT share | at most 35% of cells | 10.5% after placement | runs/placement_six_lanes.rst |
-| Pause freeze | last flop frozen within 3 cycles | not yet measured | |
+| Pause freeze | last flop frozen within 3 cycles | 3 cycles over 211 pauses, synthesized netlist | `make check-pause` |
+| Clock skew | | 287 ps (clk), 72 ps (hclk) after the tree | runs/clock_tree_and_global_route.rst |
 | Static IR drop | 3% per rail | not yet measured | |
 | DRC, LVS | clean | not yet run | |
 
@@ -33,18 +36,26 @@ Closed:
 - Specification, interface, unit contract and design review table (`doc/`).
 - Reference model and generated test cases (`model/`, `tests/cases/`).
 - Full RTL at six lanes (`rtl/`) and the self-checking testbench (`tb/`). Sign-off's `lock`,
-  `design` and `bench` checks pass.
+  `design`, `bench` and `mutants` checks pass.
 - Synthesis, floorplan, power grid, scan insertion and placement (`flow/`), with the
   floorplan and scan target check (`scripts/check_floorplan.tcl`).
+- Clock tree and global route, met at both corners with estimated parasitics.
+- The project's own checks: pause freeze latency, four-state simulation after reset and
+  the scan shift through every chain pass (`make checks`, see `doc/checks.rst`).
 
 Open (each stands in `signoff/pending` where sign-off judges it):
-- Mutants: 70% caught against 85% required.
 - `bench_round_cycles`: the locked goal of 64,000 is for eight lanes; at six lanes the
   requirements allow 85,333, which is met.
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
-- The project's own checks (scan shift simulation, four-state simulation, pause freeze
-  latency, SLVT share, skew and insertion, broadcast and pause timing) are written in part.
-  Flat timing across a hierarchy has nothing to judge, since the block is one flat level.
+- Detailed routing, GDS, hand-off views and the whole sign-off run, so none of the layout,
+  timing, power, IR-drop, DRC or LVS checks of sign-off has been run yet.
+- The clock tree's 287 ps of skew, which cost 7,795 hold buffers.
+- The outline is not frozen yet, since RTL freeze has not been declared.
+- Own checks still to write: SLVT share and utilization against the outline on the final
+  database, skew and insertion delay, and the timing report of the tone broadcast and pause
+  nets. Flat timing across a hierarchy has nothing to judge, since the block is one flat
+  level.
+- Duplicated code: the Booth multiplier functions of the lane and the updater, and the
+  two SRAM wrappers, repeat each other.
 
 ## Use
 
