@@ -151,7 +151,7 @@ Flow and timing views
 The flow reads the functional SDC before clock tree synthesis, where ``at_mean_arrival``
 gives the plain clock. It sources the SDC once more after the tree is built, with
 ``::clock_tree_built`` set, and each port delay then refers to the register nearest the
-mean clock arrival. The sign-off helper refuses to replace a delay that already has a
+mean clock arrival. The sign-off procedure at_mean_arrival refuses to replace a delay that already has a
 reference pin, so the SDC must not be sourced a third time in one session.
 
 The scan ports are in the RTL, so one SDC serves every step of the flow.

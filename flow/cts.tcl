@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 
 # Each macro gets a buffer of its own in parallel with a buffer on the path to the nearest
 # free-running register: the deepest one whose input, at the fast corner, is ahead of the
-# registers' mean arrival by the lead. A macro clocked ahead of its request registers needs
+# registers' mean arrival by the chosen advance. A macro clocked ahead of its request registers needs
 # fewer hold buffers on its inputs, and its read path has slack to spare. The new buffer
 # stands beside the one it mirrors, so that the long wire to the macro hangs on its own
 # output and not on the trunk.
