@@ -53,12 +53,16 @@
   "bench": {
     "top": "ranging_estimator_tb",
     "files": [
+      "tb/sram_access.sv",
       "tb/ahb_master.sv",
       "tb/beat_source.sv",
       "tb/result_sink.sv",
       "tb/ranging_estimator_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SRAM_ACCESS_CHECKS"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -41,7 +41,8 @@ First review
      - high
      - A fine round has exactly ``LANES`` candidates and the spacing shrinks by ``ceil(g /
        LANES)``. The target scales as ``64,000 * 8 / LANES``.
-     - ``workload`` (``FIGURE round_cycles``), model at the chosen ``LANES``
+     - ``workload`` (``FIGURE round_cycles``), model at the chosen ``LANES``, and the
+       *Round at eight lanes* run record (52,167 cycles against 64,000)
    * - R4
      - A reset synchronizer on ``hresetn`` keeps the register file in reset for two edges
        after release and drops a transfer that starts at once.

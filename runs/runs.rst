@@ -37,3 +37,6 @@ after the functional repair, with 73,902 cells after the shift-mode repair),
 pipeline on the routed database of the previous flow).
 The randomized pause regression and the freeze latency on the routed netlist have a
 record of their own, ``pause_regression.rst``.
+
+The workload at ``LANES = 8`` on the RTL (52,167 cycles against 64,000) is recorded in
+``eight_lane_round.rst``, outside the flow.

@@ -346,13 +346,14 @@ def simulate(netlist, seed, work, verdict):
     # Verilator, since Icarus can't read the bench. The netlist becomes one C++ function
     # of about 25 MB, which takes 12 minutes to compile with optimization and 2.5 without,
     # and the unoptimized model of the routed netlist still runs the test in under 5.
-    sources = ["build/checks/cells/asap7_cells.v", "tb/models/cells/ICGx1_ASAP7_75t_L.v",
-               "tb/models/fakeram_256x128.v", "tb/models/fakeram7_128x64.v",
-               work + "/physical_cells.v", netlist,
+    sources = ["tb/sram_access.sv", "build/checks/cells/asap7_cells.v",
+               "tb/models/cells/ICGx1_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v",
+               "tb/models/fakeram7_128x64.v", work + "/physical_cells.v", netlist,
                "tb/ahb_master.sv", "tb/beat_source.sv", "tb/result_sink.sv",
                "tb/ranging_estimator_tb.sv", "tb/pause_freeze_dump.v"]
     build = ["verilator", "--binary", "--timing", "--trace", "--trace-depth", "1",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-LATCH", "-j", "4",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-LATCH",
+             "-DSRAM_ACCESS_CHECKS", "-j", "4",
              "--output-split", "20000", "--output-split-cfuncs", "2000",
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
              "--top-module", "pause_freeze_dump", "-Mdir", work + "/obj", "-o", "bench",

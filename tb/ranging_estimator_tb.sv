@@ -195,10 +195,11 @@ module ranging_estimator_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + u_bus.errors + u_source.errors + u_sink.errors;
+    return errors + u_bus.errors + u_source.errors + u_sink.errors + sram_access::errors;
   endfunction
 
   task automatic finish_run();
+    $display("SRAM accesses of %0d rounds counted", rounds_counted);
     $display("test %s: %0d clk cycles, %0d errors", test_name, cycle, total_errors());
     if (total_errors() == 0)
       $display("BENCH PASS");
@@ -482,6 +483,94 @@ module ranging_estimator_tb;
     pause_gap  = random_range(0, 60);
   endtask
 
+  // SRAM ACCESSES
+  // The models count every access and judge each edge by the state given here. pause is
+  // registered at its pin and again in the region registers, so the macros must stay
+  // disabled from the third edge that samples it high until the second edge that samples
+  // it low.
+  localparam int WORDS_PER_PASS = 249;
+
+  logic [1:0]  pause_sampled;   // pause at the last two edges, the latest in bit 0
+  int unsigned reads_at_start [sram_access::MACROS];
+  int unsigned writes_at_start [sram_access::MACROS];
+  logic [3:0]  access_mask;
+  logic        access_round;    // started, and not cut short by a core reset
+  int          rounds_counted;
+
+  initial begin
+    pause_sampled  = 2'b00;
+    access_mask    = 4'h0;
+    access_round   = 1'b0;
+    rounds_counted = 0;
+  end
+
+  always @(posedge clk)
+    pause_sampled <= {pause_sampled[0], pause};
+
+  // Set between edges, so that the models read a settled value on the next one
+  always @(negedge clk) begin
+    sram_access::frozen   = pause_sampled[1];
+    sram_access::in_reset = core_in_reset;
+  end
+
+  always @(negedge rst_n)
+    access_round = 1'b0;
+
+  task automatic check_models();
+    foreach (sram_access::instances[slot])
+      if (sram_access::instances[slot] != 1)
+        complain($sformatf("%0d counting models of %s, expected 1", sram_access::instances[slot],
+                           sram_access::NAMES[slot]));
+  endtask
+
+  task automatic open_access_round();
+    reads_at_start  = sram_access::reads;
+    writes_at_start = sram_access::writes;
+    access_mask     = shadow_mask();
+    access_round    = 1'b1;
+  endtask
+
+  // A station bank takes a write for every beat that the ingest rules keep, so its writes
+  // have no upper bound (most_writes -1).
+  task automatic expect_accesses(input int slot, input int passes, input int least_writes,
+                                 input int most_writes);
+    int unsigned reads;
+    int unsigned writes;
+    reads  = sram_access::reads[slot] - reads_at_start[slot];
+    writes = sram_access::writes[slot] - writes_at_start[slot];
+    if (reads != passes * WORDS_PER_PASS)
+      complain($sformatf("%s: %0d reads in the round, expected %0d (%0d passes)",
+                         sram_access::NAMES[slot], reads, passes * WORDS_PER_PASS, passes));
+    if (most_writes < 0 && writes < least_writes)
+      complain($sformatf("%s: %0d writes in the round, expected at least %0d",
+                         sram_access::NAMES[slot], writes, least_writes));
+    if (most_writes >= 0 && (writes < least_writes || writes > most_writes))
+      complain($sformatf("%s: %0d writes in the round, expected %0d to %0d",
+                         sram_access::NAMES[slot], writes, least_writes, most_writes));
+  endtask
+
+  // Path 1 reads the station bank in every fine round and path 2 in its first. Paths 2 to 4
+  // write one residual bank in their first round and read it in the later ones.
+  task automatic check_access_round();
+    int stations;
+    int rounds;
+    if (!access_round)
+      return;
+    access_round = 1'b0;
+    stations     = $countones(access_mask);
+    rounds       = fine_rounds();
+    for (int station = 0; station < 4; station++) begin
+      if (access_mask[station])
+        expect_accesses(station, coarse_passes() / 4 + rounds + 1, WORDS_PER_PASS, -1);
+      else
+        expect_accesses(station, 0, 0, 0);
+    end
+    expect_accesses(4, stations * (2 * rounds - 1), stations * 2 * WORDS_PER_PASS,
+                    stations * 2 * WORDS_PER_PASS);
+    expect_accesses(5, stations * rounds, stations * WORDS_PER_PASS, stations * WORDS_PER_PASS);
+    rounds_counted++;
+  endtask
+
   // REGISTER MAP
   function automatic logic [11:0] window_address(input int station);
     return 12'h010 + 12'(4 * station);
@@ -639,6 +728,7 @@ module ranging_estimator_tb;
 
   // ROUNDS
   task automatic start_round();
+    open_access_round();
     u_bus.write(CONTROL, 32'h1);
     rounds_accepted++;
     if (shadow_mask() != 4'h0)
@@ -656,6 +746,7 @@ module ranging_estimator_tb;
     wait_not_busy();
     repeat (100) @(posedge clk);
     check_status(0, 0, -1);
+    check_access_round();
   endtask
 
   task automatic run_case(input string name);
@@ -764,6 +855,7 @@ module ranging_estimator_tb;
     u_bus.write(STATUS, 32'h4);
     check_status(0, 0, 0);
     check_configuration();
+    check_models();
   endtask
 
   // TEST: WORKLOAD
@@ -804,6 +896,7 @@ module ranging_estimator_tb;
     wait_not_busy();
     repeat (100) @(posedge clk);
     check_status(0, 0, -1);
+    check_access_round();
 
     step = "stale";
     u_sink.expect_file(case_file("stale", "results"));
@@ -882,7 +975,7 @@ module ranging_estimator_tb;
     return 4 * ((32 + lanes - 1) / lanes);
   endfunction
 
-  function automatic int path_cycles();
+  function automatic int fine_rounds();
     int spacing;
     int rounds;
     spacing = (64 + lanes - 1) / lanes;
@@ -891,7 +984,11 @@ module ranging_estimator_tb;
       spacing = (spacing + lanes - 1) / lanes;
       rounds++;
     end
-    return rounds * FINE_PASS_CYCLES + SCAN_CYCLES;
+    return rounds;
+  endfunction
+
+  function automatic int path_cycles();
+    return fine_rounds() * FINE_PASS_CYCLES + SCAN_CYCLES;
   endfunction
 
   function automatic int cancel_start();

@@ -22,4 +22,15 @@ module fakeram7_128x64 (
     end
   end
 
+`ifdef SRAM_ACCESS_CHECKS
+  // ACCESS CHECKS
+  int slot;
+
+  initial slot = sram_access::slot_of($sformatf("%m"));
+
+  always @(posedge clk)
+    if (ce_in)
+      sram_access::access(slot, we_in, int'(addr_in));
+`endif
+
 endmodule

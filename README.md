@@ -31,8 +31,8 @@ otherwise, the figures come from the RTL of commit 526fcb7 and the layout of com
 |---|---|---|---|
 | Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | func mode: setup +6.7 ps (SS), hold +7.5 ps (FF), signed-off parasitics; shift mode open | runs/first_full_signoff.rst |
 | Fabric clock | 400 MHz | met at every corner in func mode | runs/first_full_signoff.rst |
-| Round length | 64,000 cycles at 8 lanes, 85,333 at 6 | 76,602 cycles at 6 lanes | sign-off `bench_round_cycles` (build/signoff/full_routed) |
-| Results | bit-exact against the reference model | 11 runs pass on the RTL and, from random and all-ones starts, on the synthesized and routed netlists; lines and branches 100% (three points excluded); mutants 28 of 30 and 18 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Round length | 64,000 cycles at 8 lanes, 85,333 at 6 | 76,602 cycles at 6 lanes; 52,167 at 8 lanes on the RTL | sign-off `bench_round_cycles` (build/signoff/full_routed); runs/eight_lane_round.rst |
+| Results | bit-exact against the reference model | 11 runs pass on the RTL and, from random and all-ones starts, on the synthesized and routed netlists; lines and branches 100% (three points excluded); SRAM accesses counted and frozen with pause; mutants 29 of 30 and 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Lane count | 6 to 10 | 6 | runs/synthesis_lane_count.rst |
 | Placed cells | about 50,000 | 65,930 placed, 73,902 after the tree (5,455 hold cells) on commit e55922b; 73,856 routed on the previous flow | runs/closure_stage_fixes.rst |
 | Outline | 3:2 at 56% starting utilization | 220.752 x 147.420 um core, 55.8% at synthesis; die 225.936 x 150.660 um (1.4996:1); 61.7% routed on the previous flow | runs/rtl_freeze.rst, `make check-utilization` |
@@ -90,8 +90,11 @@ Open (each failing sign-off item stands in `signoff/pending`):
   the free-running registers' tree by a chain of eleven buffers to match the gated
   branches (`runs/clock_tree_delay_chain.rst`, where one attempt at the SRAM clock taps
   was not kept).
-- Surviving mutants 6, 29, 102 and 104, judged unobservable at the ports
-  (`doc/verification.rst`).
+- Surviving mutant 6, judged unobservable at the ports (`doc/verification.rst`).
+- The SRAM access checks of the testbench count no profile memory accesses (only its
+  freeze and reset), judge station-bank writes by a lower bound only, count only rounds
+  that the testbench sees to their end, and apply only with `SRAM_ACCESS_CHECKS` defined
+  (a build without it fails).
 
 ## Use
 
