@@ -73,6 +73,13 @@ AHB-Lite, ``hclk``, ``hresetn``      north, east 30%
 
 Pins are on M4 (west and east) and M5 (north and south).
 
+The ``pause`` pin register (``u_sequencer.pause_pin_reg``, edge 1 of the pause pipeline)
+is set by the placement stage in the first free site of the row at the ``pause`` pin and
+held there (FIRM) through every later stage, as the plan puts it next to its pin. Left to
+the placer it sat at the centre of its four region copies, about 135 um from the pin. The
+other port registers need no such hold: the placer puts them within about 25 um of their
+pins (the pin table in the integration notes).
+
 Power grid
 ----------
 

@@ -22,6 +22,55 @@ proc overlap_area {box llx lly urx ury} {
   return [expr {$width * $height}]
 }
 
+# PAUSE PIN REGISTER
+# The plan registers pause next to its pin (edge 1) and copies it into one register per
+# region (edge 2). Left to the placer, the pin register sat at the centre of its four
+# copies, 135 um from the pin. It is set in the first free site of the row at the pin and
+# held there (FIRM) for the placer, the legalizer and every later stage.
+proc place_beside_pin {inst_name port_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set bterm [$block findBTerm $port_name]
+  if {$inst eq "NULL" || $bterm eq "NULL"} {
+    utl::error FLW 303 "No instance $inst_name or port $port_name to place beside it"
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} continue
+    set taken {}
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] in {NONE UNPLACED SUGGESTED}} continue
+      set obox [$other getBBox]
+      if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+      lappend taken [list [$obox xMin] [$obox xMax]]
+    }
+    set site [[$row getSite] getWidth]
+    for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $site} {
+      set free 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
+      }
+      if {!$free} continue
+      set distance [expr {abs($x + $width / 2 - $pin_x)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row $x] }
+      break
+    }
+  }
+  if {$best eq ""} { utl::error FLW 304 "No free site in the row at port $port_name" }
+  lassign $best distance row x
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 305 [format "%s set %.2f um from port %s" $inst_name \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}] $port_name]
+}
+place_beside_pin u_sequencer.pause_pin_reg pause
+
 # GLOBAL PLACEMENT
 # The target density leaves the starting cell utilization of the free rows 0.2 of headroom
 # for scan, port and repair buffers and for timing-driven spreading.
