@@ -14,13 +14,15 @@ fail() {
 }
 
 # BUILD
-# RTL only, since the probe reads the sequencer by name. Without optimization the build
+# RTL only, since the probe reads the sequencer by name, with the bench's defines (the SRAM
+# models count accesses only with SRAM_ACCESS_CHECKS). Without optimization the build
 # takes about a minute instead of six, and the run half a minute.
 sources=$(python3 -c '
 import json
 design = json.load(open("design.json"))
 models = ["tb/models/cells/ICGx1_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_128x64.v"]
-print(" ".join(design["files"] + models + design["bench"]["files"] + ["tb/pause_phase_probe.sv"]))
+defines = ["-D" + name for name in design["bench"].get("defines", [])]
+print(" ".join(defines + design["files"] + models + design["bench"]["files"] + ["tb/pause_phase_probe.sv"]))
 ') || fail "sources design.json could not be read"
 # shellcheck disable=SC2086
 timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
