@@ -21,15 +21,24 @@ report_stage 7_eco_start
 # Repair only what the extracted parasitics still show in functional mode: a negative
 # slack at either corner, or a slew or capacitance over its limit. With none, the routed
 # database is passed through unchanged.
+# Each class is repaired only where it fails, so that a slew miss on one net does not bring
+# a round of hold buffers for margin across the block.
 set misses {}
+set repair [dict create design 0 setup 0 hold 0]
 foreach corner $analysis_corners {
   foreach {check side} {setup -max hold -min} {
     set slack [worst_slack $side -corner $corner]
-    if {$slack < 0} { lappend misses [format "%s %s %.1f ps" $corner $check $slack] }
+    if {$slack < 0} {
+      lappend misses [format "%s %s %.1f ps" $corner $check $slack]
+      dict set repair $check 1
+    }
   }
 }
 foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
-  if {$count > 0} { lappend misses "$count $kind violations" }
+  if {$count > 0} {
+    lappend misses "$count $kind violations"
+    dict set repair design 1
+  }
 }
 set eco_script [env_or ECO_SCRIPT ""]
 if {![llength $misses] && $eco_script eq ""} {
@@ -66,9 +75,15 @@ global_route -start_incremental
 # EDITS
 # Hand-written fixes, if any, go in the file named by ECO_SCRIPT; repair follows them.
 if {$eco_script ne ""} { source $eco_script }
-repair_design
-repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+# Slack is judged again after the slew repair, since its buffers change the paths.
+if {[dict get $repair design]} { repair_design }
+foreach corner $analysis_corners {
+  if {[worst_slack -max -corner $corner] < 0} { dict set repair setup 1 }
+  if {[worst_slack -min -corner $corner] < 0} { dict set repair hold 1 }
+}
+if {[dict get $repair setup]} { repair_timing -setup -setup_margin 5 -verbose }
+if {[dict get $repair hold]} { repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose }
+utl::info FLW 423 "Repaired: [join [lmap {class wanted} $repair { if {$wanted} { set class } else continue }] {, }]"
 
 # LEGALIZATION
 # Cells that are neither new nor resized are locked, so that only the changed ones move.
