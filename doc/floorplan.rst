@@ -84,8 +84,10 @@ Power grid
 ----------
 
 * M1 and M2 rails follow the rows.
-* M5 and M6 straps cross the core, and the macros join the grid through their M4 pins from
-  the M5 and M6 straps.
+* M5 straps (every 5.4 um) and M6 straps (every 10.8 um) cross the core, and the macros
+  join the grid through their M4 pins from M5 and M6 straps of their own, every 5.4 um.
+  At 10.8 um the M5 straps left 3.56% of static drop in the channel between the residual
+  banks (``flow/pdn.tcl`` gives the figures of the three grids tried).
 * An M8 and M9 mesh over the whole block forms the supply pins. Signals stay on M1 to M7.
 * Static drop is budgeted at 3% of the supply per rail at the typical corner, with 5 mW
   for each 256x128 macro and 2 mW for the 128x64 macro.

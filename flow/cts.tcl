@@ -192,9 +192,50 @@ proc delay_branch {head} {
   incr balance_index
 }
 
+# LATE BRANCHES
+# Balancing can only delay. A split leaf set down far from its parent arrives late: in the
+# first routed run of the split, port registers under such leaves came 40 to 57 ps after
+# the target and 78 ps after the port registers' mean at sign-off, beyond its window of 5%
+# of the period. A free-running leaf buffer that arrives later than the target by more than
+# the tolerance is therefore fed from the net above its parent, a level earlier, and the
+# balancing that follows pads it back to the target.
+proc advance_branch {head} {
+  if {![string match BUF* [[$head getMaster] getName]]} { return 0 }
+  set pin [$head findITerm A]
+  set parent [clock_net_driver [$pin getNet]]
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return 0 }
+  set upper [[$parent findITerm A] getNet]
+  if {$upper eq "NULL"} { return 0 }
+  $pin disconnect
+  $pin connect $upper
+  return 1
+}
+
 set balance_report [open $report_dir/4_cts_balance.txt w]
-set branches [branch_arrivals clk]
-set target [balance_target $branches]
+set advanced 0
+set advanced_heads [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set branches [branch_arrivals clk]
+  set target [balance_target $branches]
+  set moved 0
+  dict for {head arrivals} $branches {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$mean - $target <= $balance_tolerance} continue
+    if {[advance_branch $head]} {
+      incr moved
+      dict set advanced_heads [$head getName] 1
+      puts $balance_report [format "advanced %-51s %5d registers  %6.1f ps, target %.1f ps" \
+        [$head getName] [llength $arrivals] $mean $target]
+    }
+  }
+  incr advanced $moved
+  if {!$moved} break
+}
+if {$advanced} {
+  set branches [branch_arrivals clk]
+  set target [balance_target $branches]
+}
+utl::info FLW 403 "Late clock branches fed a level earlier: $advanced"
 set steps [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set inserted 0
@@ -230,10 +271,11 @@ dict for {head arrivals} $branches {
 close $balance_report
 utl::info FLW 401 "Clock balancing: $balance_index buffers, target [format %.1f $target] ps"
 
-# A net whose path back to the clock port passes only buffers is not gated
+# A net whose path back to the clk port passes only buffers is not gated. The hclk tree
+# is left out: the macros run on clk.
 proc free_running {net} {
   while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} { return 1 }
+    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
     set driver ""
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} { set driver [$pin getInst] }
@@ -250,12 +292,16 @@ proc pin_location {pin} {
   return [list $x $y]
 }
 
-# Free-running register clock pins, for the macros to join
+# Free-running register clock pins, for the macros to join. Registers under a leaf that
+# was fed a level earlier are left out: their path runs from the top of the tree, and a
+# macro tapped from it got its buffer far from the macro (125 ps of clock slew estimated).
 set free_nets {}
 set register_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match DFF* $master] && ![string match SDF* $master]} continue
+  set head [branch_head $inst]
+  if {$head ne "" && [dict exists $advanced_heads [$head getName]]} continue
   set pin [$inst findITerm CLK]
   set net [$pin getNet]
   if {$net eq "NULL"} continue

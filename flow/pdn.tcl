@@ -5,13 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, sparse straps on M5 and M6, and an M8/M9 mesh whose M9 straps are
+# Rails on M1 and M2, straps on M5 and M6, and an M8/M9 mesh whose M9 straps are
 # the block's supply pins. M7 straps lift M6 to M8, close enough that each SRAM
-# has a pair of them overhead.
+# has a pair of them overhead. The M5 straps stand 5.4 um apart: at 10.8 um the rows in
+# the channel between the residual banks, dense with clock buffers, dropped 24.9 mV (3.56%
+# against 3%) at sign-off. On that routed database, with the grid rebuilt, M5 at 5.4 um
+# gave 18.1 mV, M6 at 5.4 um 20.4 mV and M7 at 5.4 um 23.4 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0 -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0 -snap_to_grid
