@@ -21,16 +21,25 @@ sign-off, routed       sign-off    73,856    +6.7        0           +7.5 FF    
 synthesis, e55922b     synthesis   67,459                                                          9,382
 placement, e55922b     placement   65,930    +51.8       0           -14.4 FF         not run      10,039
 clock tree, e55922b    cts         73,902    +0.2        0           +12.6 FF         not run      11,180
+global route, d72d610  groute      74,195    +4.6        0           +14.7 FF  0      not run
+final, d72d610         final       74,195    +26.7       0           +5.1 FF   0      0 (router)   11,209
+sign-off, d72d610      sign-off    74,195    +26.7       0           +7.8 FF          clean (3)    11,209
+global route, 178d247  groute      74,488    +10.8       0           +14.6 FF  0      not run      11,243
+final, 178d247         final       74,488    +20.7       0           +9.5 FF   0      0 (router)
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
 are before the clock tree, with ideal clocks. Area is standard-cell area in um2. (1) From a trial global route.
 (2) Sign-off's router check and KLayout deck on the routed database before the ECO; the
 sign-off row gives its functional-mode slacks (first_full_signoff.rst).
+(3) Sign-off on the routed database of run 1 of ``closure_routed_runs.rst``, which also
+holds run 2; the clean-checkout run that is recorded has its own row and the README's
+table.
 
 Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
 ``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``, ``clock_tree_and_global_route.rst``, ``clock_tree_balance.rst``,
 ``rtl_freeze.rst`` (the freeze rows), ``first_full_signoff.rst``, ``clock_tree_delay_chain.rst``,
+``closure_routed_runs.rst`` (the d72d610 and 178d247 rows),
 ``closure_stage_fixes.rst`` (the e55922b rows, from the main build; the clock tree row is
 after the functional repair, with 73,902 cells after the shift-mode repair),
 ``broadcast_pause_timing.rst`` (the own timing check of the tone broadcast and pause

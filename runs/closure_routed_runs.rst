@@ -1,0 +1,107 @@
+Routed runs of the closure flow
+===============================
+
+Three clean checkouts of the closure flow, each built by ``HOME=/tmp/cleanhome make signoff
+THREADS=8`` in a folder of its own. The first two were stopped once they had shown what
+they could; the third is the recorded run (``runs/signoff.csv``, see the README).
+
+Run 1: commit d72d610
+---------------------
+
+Flow stages (build reused from the same flow inputs of e55922b through the tree):
+
+======================  ===========  ==============================================
+Stage                   Wall time    Result
+======================  ===========  ==============================================
+synthesis               80 s         67,459 cells
+placement               1,048 s      65,930 cells
+clock tree              298 + 43 s   80 leaf buffers, 73,902 cells; setup +0.2 ps SS,
+                                     hold +12.6 ps FF
+global route            (in route)   no overflow; setup +4.6 ps SS, hold +14.7 ps FF
+                                     after repair
+detailed route          4,107 s      15,644 markers after the first pass, 0 after the
+                                     fifth; 27.1 GB peak
+final                   200 s        74,195 cells; extracted: setup +26.7 ps SS, hold
+                                     +5.1 ps FF; 20 pins over the 320 ps slew limit
+======================  ===========  ==============================================
+
+The ECO stage found the 20 slew misses and, as it then stood, ran every repair: its hold
+pass with a 15 ps margin took 358 endpoints that met hold and cleared 3,326 routed nets for
+1,579 changed cells. The run was stopped there, and sign-off was run on the routed
+database instead: ``signoff run signoff/ranging_estimator.toml -D stage=6_final -j 6``
+(build/signoff/final_d72, 2,238 s). Verdict ``SIGNOFF FAIL``, 23 checks passed.
+
+Passed: size, structure, placement, design, crossings, lvs, grid, macros, equiv,
+parasitics, corners, coverage, routing, power (79.9 mW), exceptions, constrained, sdc,
+bench, rtl, gatesim (22 of 22), drc, mutants, goals. Functional mode: setup +26.7 ps SS,
+hold +7.8 ps FF. Shift-mode setup now passes (+259 ps SS; the pending row was for
+-3.716 ns), and so does clock-pin slew at TT (47.7 ps worst; the pending row was for
+105.6 ps). Failed, with the cause found for each:
+
+============================  ===========================================  ===========================================
+Item                          Tool's line                                  Cause and fix
+============================  ===========================================  ===========================================
+electrical slew/func/SS and   20 pins over; worst output4226/A 0.3497 ns   Scan-enable buffers and one port buffer read
+slew/shift/SS                 (at most 0.32)                               under the limit on global routes. Global
+                                                                           route now repairs slew and capacitance with
+                                                                           15% and 10% margins (178d247).
+slack hold/shift/SS, TT, FF   -0.007919 ns, rst_n to                       The synchronizer's leaf, a split part set
+                              u_reset_synchronizer.stage1_reg/D            down far from its parent, clocked it at
+                                                                           409 ps against the input's reference at
+                                                                           311 ps. Fixed with the next row.
+clocks port_skew/func/SS      0.078407 ns (at most 0.044643),              Split leaves hang on their parent's net and
+                              u_detector.res_data[52]_reg/CLK at 0.4189,   lengthen it: 74 ps in the BUFx8 parent,
+                              mean 0.3405; 12 of 217 port registers over   88 ps in the part's buffer. A late leaf is
+                                                                           now fed from the net above its parent, and
+                                                                           balancing pads it (5643963).
+ir drop/VDD, drop/VSS         3.5597 % (at most 3), 24.9 mV at             Rows in the channel between the residual
+                              clkbuf_1_1__f_u_residual_bank_1.request_clk  banks hold 0.45 mW in 16 x 16 um, three
+                              (130.95, 85.05)                              times the average, under M5 straps 10.8 um
+                                                                           apart. M5 straps now every 5.4 um
+                                                                           (5643963).
+record                        no row                                       Written by the recorded run.
+============================  ===========================================  ===========================================
+
+The previous flow's routed database reads 2.79% under the same sign-off version (``--only
+ir``, build/signoff/ir_old), with its worst point in the same channel (131.1, 75.3), so
+the rise came from the placement, not the tool.
+
+Static drop with other grids
+----------------------------
+
+The routed database of run 1 with its grid removed and rebuilt by ``flow/pdn.tcl``
+variants, solved by sign-off's own script for VDD (the power of each instance as sign-off
+computed it, sources on the M9 pins), outside the flow:
+
+=========================  ==========  ==========================================
+Core grid                  VDD drop    Worst point
+=========================  ==========  ==========================================
+as built                   24.9 mV     clkbuf_1_1__f_u_residual_bank_1.request_clk
+M5 and M6 every 5.4 um     18.0 mV     u_profile_memory macro (214.6, 13.0)
+M5 every 5.4 um            18.1 mV     u_profile_memory macro (214.6, 13.0)
+M6 every 5.4 um            20.4 mV     clkbuf_1_1__f_u_residual_bank_1.request_clk
+M7 every 5.4 um            23.4 mV     clkbuf_1_1__f_u_residual_bank_1.request_clk
+=========================  ==========  ==========================================
+
+The M5 straps carry the drop; M5 every 5.4 um was taken. The limit of 3% is 21.0 mV.
+
+Late leaves at the tree
+-----------------------
+
+The tree stage with the late-leaf change, on the placement of fd5e918 (four threads, main
+build): 27 leaves fed a level earlier, and every free-running branch within 365 to 384 ps
+of a 372.9 ps target, where the split parts had read up to 437 ps. Setup +5.7 ps SS and
+hold +14.9 ps FF after the repair; shift mode +201.5 ps and +15.0 ps. In that trial the
+macros' clock taps followed the advanced leaves up the tree and then, with those left out,
+went to the hclk tree (the search for the nearest free-running register did not check
+the clock); the clock slew estimate at the profile memory rose from 81.7 to 125.4 ps.
+Both were fixed before run 3.
+
+Run 2: commit 178d247
+---------------------
+
+The pause pin register placed beside its pin (fd5e918), and the slew repair at global
+route. Global route: 19 slew misses repaired (21 buffers, 10 resized), no overflow, setup
+-28.3 ps SS before the repair and +10.8 ps after, hold +14.6 ps FF; 74,488 cells.
+Detailed route 4,372 s, 0 markers. Final: setup +20.7 ps SS, hold +9.5 ps FF. The ECO
+stage found nothing to repair and passed the routed database through (FLW-0420).

@@ -14,18 +14,15 @@ signed delay in 1/64 sample with its amplitude.
 225.936 x 150.660 um die (34,040 um2, 3:2), from 9,382.4 um2 of synthesized cells and
 8,788.0 um2 of macros at 56% utilization.
 
-The full design was routed with no router marker and judged by a whole `signoff` run on
-the routed database of the previous flow (`runs/first_full_signoff.rst`): 20 checks
-passed, and it failed on shift-mode timing of `rst_n`, clock-pin slew under one wide leaf,
-the slew of one long tie net and the record. Those fixes now sit in the stages that make
-the faults (`runs/closure_stage_fixes.rst`): synthesis carries constants across units and
-gives each constant pin its own tie cell, the clock tree stage splits wide leaves and
-repairs hold in shift mode too, the die is 3:2, and the ECO stage makes no hand edits.
-These changes have run through the clock tree stage. The route, the ECO stage and the
-whole sign-off run of this flow have not finished: the clean-checkout `make signoff` of
-commit e55922b was still running when this README was written. Unless a row says
-otherwise, the figures come from the RTL of commit 526fcb7 and the layout of commit
-3a09586, the database of the first whole run.
+The closure flow has routed twice from clean checkouts (`runs/closure_routed_runs.rst`).
+Sign-off on the routed database of commit d72d610 passed 23 checks, among them functional
+and shift-mode setup, clock-pin slew at TT, drc, lvs, gatesim and mutants, and failed on
+slew at 20 scan-enable and port buffer pins, shift-mode hold on `rst_n` (-7.9 ps), the
+port registers' clock window (78 ps against 44.6) and static drop (3.56% against 3%). Each
+has a fix at its cause in commits 178d247 and 5643963, which the clean-checkout
+`make signoff` of the current commit judges; until it has finished, those items stay in
+`signoff/pending`. Unless a row says otherwise, the figures below come from the RTL of
+commit 526fcb7 and the layout of commit 3a09586, the database of the first whole run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -65,9 +62,8 @@ Open (each failing sign-off item stands in `signoff/pending`):
 - The route, final and ECO stages and the whole sign-off run of the current flow, and with
   them `runs/signoff.csv`. The items that failed in the first whole run stay in
   `signoff/pending` until a run shows them fixed.
-- Clock slew at TT: with placement estimates 19 clock pins read over 60 ps after the tree
-  (worst 81.6 ps at a macro, 78.8 ps at a register); the estimates read about 1.6 times
-  sign-off's figure, so this is open until sign-off judges the routed database.
+- Clock slew at TT passed sign-off on the routed database of d72d610 (47.7 ps worst
+  against 60); the late-leaf change of 5643963 moves leaves and is judged again.
 - Hold cells stay at about 5,400 after the tree: 2,021 of the previous flow's 5,689 sat at
   SRAM inputs, 1,986 between registers (1,678 of them only for the 15 ps margin) and
   1,366 on scan paths (`runs/clock_tree_delay_chain.rst`).
@@ -84,8 +80,9 @@ Open (each failing sign-off item stands in `signoff/pending`):
 - The pause freeze and scan shift checks now read the ECO stage's netlist. They have run
   only on the routed netlist of the previous flow in its place (`runs/pause_regression.rst`):
   every chain shifts, and flops and SRAM enables freeze from edge 3 over 276 pauses.
-- The pause input register sits about 135 um from the `pause` pin, in the sequencer,
-  where the specification (Pause) asks for it next to the pin.
+- The pause input register sat about 135 um from the `pause` pin on the previous routed
+  database. The placement stage now sets it 2.9 um from the pin (commit fd5e918); the
+  pin table in `doc/integration.rst` is still that of the previous database.
 - Clock insertion is about 374 ps at SS after the tree, because the tree builder delays
   the free-running registers' tree by a chain of eleven buffers to match the gated
   branches (`runs/clock_tree_delay_chain.rst`, where one attempt at the SRAM clock taps
