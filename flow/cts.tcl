@@ -110,6 +110,112 @@ foreach inst [$block getInsts] {
 close $leaf_report
 utl::info FLW 402 "Clock leaves split: $leaf_index buffers added"
 
+# MACRO CLOCKS
+# A net whose path back to the clk port passes only buffers is not gated. The hclk tree
+# is left out: the macros run on clk.
+proc free_running {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc pin_location {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} { lassign [[$pin getInst] getLocation] x y }
+  return [list $x $y]
+}
+
+# Free-running register clock pins, for the macros to join. The macros join before late
+# leaves are fed a level earlier: tapped after it, they followed those leaves to the top of
+# the tree and got buffers far from the macro (125 ps of clock slew estimated at the
+# profile memory), and every free-running leaf of clk had been moved.
+set free_nets {}
+set register_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match DFF* $master] && ![string match SDF* $master]} continue
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  if {![dict exists $free_nets [$net getName]]} {
+    dict set free_nets [$net getName] [free_running $net]
+  }
+  if {[dict get $free_nets [$net getName]]} { lappend register_pins $pin }
+}
+
+# Each macro gets a buffer of its own in parallel with a buffer on the path to the nearest
+# free-running register: the deepest one whose input, at the fast corner, is ahead of the
+# registers' mean arrival (before balancing) by the chosen advance. A macro clocked ahead of its request registers needs
+# fewer hold buffers on its inputs, and its read path has slack to spare. The new buffer
+# is a BUFx16f halfway to the macro, so that the long wire to it neither loads the trunk
+# nor breaks the clock slew limit at the macro (207 ps estimated at the typical corner
+# with a copy of the mirror beside it).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set macro_clock_lead [env_or MACRO_CLOCK_LEAD 45]
+set target [expr {[mean_clock_arrival clk fast] - $macro_clock_lead}]
+
+proc fast_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
+  if {![dict exists $arrivals clk fast]} { return 0.0 }
+  return [expr {[dict get $arrivals clk fast] * 1e12}]
+}
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+
+set macro_index 0
+set macro_clock_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach {macro_pin original_net} $macro_clock_pins {
+  lassign [pin_location $macro_pin] macro_x macro_y
+  set nearest ""
+  set best 0
+  foreach pin $register_pins {
+    lassign [pin_location $pin] x y
+    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $pin
+      set best $distance
+    }
+  }
+  set net [expr {$nearest eq "" ? $original_net : [$nearest getNet]}]
+  set mirror [driver_of $net]
+  while {$mirror ne "" && [string match BUF* [[$mirror getMaster] getName]]} {
+    if {[fast_arrival [$mirror getName]/A] <= $target} break
+    set parent [driver_of [[$mirror findITerm A] getNet]]
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+    set mirror $parent
+  }
+  if {$mirror eq "" || ![string match BUF* [[$mirror getMaster] getName]]} {
+    $macro_pin connect $net
+    puts "[[$macro_pin getInst] getName]: clock on [$net getName]"
+  } else {
+    set buffer [odb::dbInst_create $block $macro_clock_buffer macro_clock_buffer_$macro_index]
+    set net [odb::dbNet_create $block macro_clock_net_$macro_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$mirror findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $macro_pin connect $net
+    lassign [$mirror getLocation] mirror_x mirror_y
+    $buffer setLocation [expr {($mirror_x + $macro_x) / 2}] [expr {($mirror_y + $macro_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "[[$macro_pin getInst] getName]: clock from [$mirror getName]'s input, buffer halfway"
+  }
+  incr macro_index
+}
+global_connect
+
 # LATENCY BALANCING
 # The tree builder gives the clock gates a tree of their own and balances it only coarsely
 # against the free-running registers, so branches differ by up to 80 ps. A branch is a
@@ -213,7 +319,6 @@ proc advance_branch {head} {
 
 set balance_report [open $report_dir/4_cts_balance.txt w]
 set advanced 0
-set advanced_heads [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set branches [branch_arrivals clk]
   set target [balance_target $branches]
@@ -223,7 +328,6 @@ for {set round 0} {$round < 3} {incr round} {
     if {$mean - $target <= $balance_tolerance} continue
     if {[advance_branch $head]} {
       incr moved
-      dict set advanced_heads [$head getName] 1
       puts $balance_report [format "advanced %-51s %5d registers  %6.1f ps, target %.1f ps" \
         [$head getName] [llength $arrivals] $mean $target]
     }
@@ -271,111 +375,7 @@ dict for {head arrivals} $branches {
 close $balance_report
 utl::info FLW 401 "Clock balancing: $balance_index buffers, target [format %.1f $target] ps"
 
-# A net whose path back to the clk port passes only buffers is not gated. The hclk tree
-# is left out: the macros run on clk.
-proc free_running {net} {
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc pin_location {pin} {
-  lassign [$pin getAvgXY] found x y
-  if {!$found} { lassign [[$pin getInst] getLocation] x y }
-  return [list $x $y]
-}
-
-# Free-running register clock pins, for the macros to join. Registers under a leaf that
-# was fed a level earlier are left out: their path runs from the top of the tree, and a
-# macro tapped from it got its buffer far from the macro (125 ps of clock slew estimated).
-set free_nets {}
-set register_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match DFF* $master] && ![string match SDF* $master]} continue
-  set head [branch_head $inst]
-  if {$head ne "" && [dict exists $advanced_heads [$head getName]]} continue
-  set pin [$inst findITerm CLK]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  if {![dict exists $free_nets [$net getName]]} {
-    dict set free_nets [$net getName] [free_running $net]
-  }
-  if {[dict get $free_nets [$net getName]]} { lappend register_pins $pin }
-}
-
-# Each macro gets a buffer of its own in parallel with a buffer on the path to the nearest
-# free-running register: the deepest one whose input, at the fast corner, is ahead of the
-# registers' mean arrival by the chosen advance. A macro clocked ahead of its request registers needs
-# fewer hold buffers on its inputs, and its read path has slack to spare. The new buffer
-# is a BUFx16f halfway to the macro, so that the long wire to it neither loads the trunk
-# nor breaks the clock slew limit at the macro (207 ps estimated at the typical corner
-# with a copy of the mirror beside it).
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set macro_clock_lead [env_or MACRO_CLOCK_LEAD 45]
-set target [expr {[mean_clock_arrival clk fast] - $macro_clock_lead}]
-
-proc fast_arrival {pin} {
-  set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
-  if {![dict exists $arrivals clk fast]} { return 0.0 }
-  return [expr {[dict get $arrivals clk fast] * 1e12}]
-}
-
-proc driver_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} { return [$pin getInst] }
-  }
-  return ""
-}
-
-set macro_index 0
-set macro_clock_buffer [[ord::get_db] findMaster $clock_root_buffer]
-foreach {macro_pin original_net} $macro_clock_pins {
-  lassign [pin_location $macro_pin] macro_x macro_y
-  set nearest ""
-  set best 0
-  foreach pin $register_pins {
-    lassign [pin_location $pin] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $pin
-      set best $distance
-    }
-  }
-  set net [expr {$nearest eq "" ? $original_net : [$nearest getNet]}]
-  set mirror [driver_of $net]
-  while {$mirror ne "" && [string match BUF* [[$mirror getMaster] getName]]} {
-    if {[fast_arrival [$mirror getName]/A] <= $target} break
-    set parent [driver_of [[$mirror findITerm A] getNet]]
-    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
-    set mirror $parent
-  }
-  if {$mirror eq "" || ![string match BUF* [[$mirror getMaster] getName]]} {
-    $macro_pin connect $net
-    puts "[[$macro_pin getInst] getName]: clock on [$net getName]"
-  } else {
-    set buffer [odb::dbInst_create $block $macro_clock_buffer macro_clock_buffer_$macro_index]
-    set net [odb::dbNet_create $block macro_clock_net_$macro_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$mirror findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $macro_pin connect $net
-    lassign [$mirror getLocation] mirror_x mirror_y
-    $buffer setLocation [expr {($mirror_x + $macro_x) / 2}] [expr {($mirror_y + $macro_y) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts "[[$macro_pin getInst] getName]: clock from [$mirror getName]'s input, buffer halfway"
-  }
-  incr macro_index
-}
-global_connect
+# The balance buffers and the macros' clock buffers are legalized together.
 detailed_placement
 
 # TIMING REPAIR
