@@ -156,10 +156,13 @@ foreach inst [$block getInsts] {
 # fewer hold buffers on its inputs, and its read path has slack to spare. The new buffer
 # is a BUFx16f halfway to the macro, so that the long wire to it neither loads the trunk
 # nor breaks the clock slew limit at the macro (207 ps estimated at the typical corner
-# with a copy of the mirror beside it).
+# with a copy of the mirror beside it), and no farther than 30 um from the macro: tapped
+# before balancing, the macros join higher up the tree, and halfway from there read up to
+# 113.9 ps at the macro pins.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set macro_clock_lead [env_or MACRO_CLOCK_LEAD 45]
+set macro_clock_reach [expr {[ord::microns_to_dbu [env_or MACRO_CLOCK_REACH 30]]}]
 set target [expr {[mean_clock_arrival clk fast] - $macro_clock_lead}]
 
 proc fast_arrival {pin} {
@@ -208,9 +211,14 @@ foreach {macro_pin original_net} $macro_clock_pins {
     [$buffer findITerm Y] connect $net
     $macro_pin connect $net
     lassign [$mirror getLocation] mirror_x mirror_y
-    $buffer setLocation [expr {($mirror_x + $macro_x) / 2}] [expr {($mirror_y + $macro_y) / 2}]
+    # Halfway, but no farther than the reach from the macro
+    set span [expr {abs($mirror_x - $macro_x) + abs($mirror_y - $macro_y)}]
+    set share [expr {$span > 0 ? min(0.5, double($macro_clock_reach) / $span) : 0.5}]
+    $buffer setLocation [expr {round($macro_x + $share * ($mirror_x - $macro_x))}] \
+      [expr {round($macro_y + $share * ($mirror_y - $macro_y))}]
     $buffer setPlacementStatus PLACED
-    puts "[[$macro_pin getInst] getName]: clock from [$mirror getName]'s input, buffer halfway"
+    puts [format "%s: clock from %s's input, buffer %.1f um from the macro" \
+      [[$macro_pin getInst] getName] [$mirror getName] [ord::dbu_to_microns [expr {round($share * $span)}]]]
   }
   incr macro_index
 }
