@@ -254,5 +254,10 @@ checks: check-views
 pin-table: views | $(LIBERTY)
 	FINAL_ODB=$(BUILD)/7_eco.odb UPDATE=doc/integration.rst $(OPENROAD) -exit -no_init scripts/pin_table.tcl
 
+# The layout picture of the ECO stage's database, for runs/route.png
+.PHONY: picture
+picture: $(BUILD)/7_eco.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_picture.tcl
+
 timing-excerpt:
 	python3 scripts/broadcast_pause_excerpt.py --update runs/broadcast_pause_timing.rst

@@ -105,3 +105,30 @@ route. Global route: 19 slew misses repaired (21 buffers, 10 resized), no overfl
 -28.3 ps SS before the repair and +10.8 ps after, hold +14.6 ps FF; 74,488 cells.
 Detailed route 4,372 s, 0 markers. Final: setup +20.7 ps SS, hold +9.5 ps FF. The ECO
 stage found nothing to repair and passed the routed database through (FLW-0420).
+
+Sign-off of run 2 (``signoff run`` within its ``make signoff``, stopped after 714 s when
+the run was replaced): size, placement, structure, grid, design, lvs, crossings,
+parasitics, corners, coverage, exceptions and sdc passed. Electrical slew now passed
+(its pending row failed as stale), and so did shift-mode setup and hold. Port skew still
+failed (0.066909 ns at SS against 0.044643, ``u_detector.res_data[48]_reg/CLK`` at
+0.4018 ns, mean 0.3349; 13 of 217 port registers over), as expected before the late-leaf
+change.
+
+Run 3: commits 5643963 and 90791dd
+----------------------------------
+
+The first clean checkout of 5643963 placed as run 2 did (65,892 cells, setup +32.8 ps SS
+with ideal clocks; the denser M5 grid changed nothing there) and was stopped in the tree
+stage: every free-running leaf of ``clk`` had been moved a level earlier, so the macros,
+which then joined only at registers under leaves that had kept their place, found none
+and were left on the clock port's net (``clock on clk`` for all seven). The macros now
+join right after the leaf split (90791dd), and the run went on from the tree stage of the
+same checkout, moved to that commit.
+
+At 90791dd the tree stage tapped all seven macros at the input of ``clkbuf_0_clk_regs``
+(one level higher than runs 1 and 2), moved 40 late leaves and balanced with 267 buffers;
+setup +1.9 ps SS, hold +14.5 ps FF. With a buffer halfway from that tap, the clock slew
+estimates at the typical corner were 113.9 ps (profile memory), 107.3 and 94.3 ps (station
+banks 0 and 1), against 81.7 ps at most in run 2, whose routed database read 47.7 ps at
+sign-off. The route was stopped after a few minutes, and the macro buffers now stand no
+farther than 30 um from their macro (7c70251); the run went on again from the tree stage.

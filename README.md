@@ -107,6 +107,7 @@ the project needs. The ASAP7 platform is read where it lies in
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and every own check (`make checks`) |
 | `make coverage` | the sign-off coverage check alone, into `build/signoff/coverage/` |
 | `make check-views` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout and holds it to the ECO database |
+| `make picture` | the layout picture of the ECO stage's database (`scripts/layout_picture.tcl`), copied to `runs/route.png` |
 | `make pin-table`, `make timing-excerpt` | regenerate the pin and supply tables of the integration notes and the excerpt of `runs/broadcast_pause_timing.rst` |
 | `python3 tests/cases/check_cases.py` | recomputes every committed case with the model |
 
