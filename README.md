@@ -14,15 +14,20 @@ signed delay in 1/64 sample with its amplitude.
 225.936 x 150.660 um die (34,040 um2, 3:2), from 9,382.4 um2 of synthesized cells and
 8,788.0 um2 of macros at 56% utilization.
 
-The closure flow has routed twice from clean checkouts (`runs/closure_routed_runs.rst`).
-Sign-off on the routed database of commit d72d610 passed 23 checks, among them functional
-and shift-mode setup, clock-pin slew at TT, drc, lvs, gatesim and mutants, and failed on
-slew at 20 scan-enable and port buffer pins, shift-mode hold on `rst_n` (-7.9 ps), the
-port registers' clock window (78 ps against 44.6) and static drop (3.56% against 3%). Each
-has a fix at its cause in commits 178d247 and 5643963, which the clean-checkout
-`make signoff` of the current commit judges; until it has finished, those items stay in
-`signoff/pending`. Unless a row says otherwise, the figures below come from the RTL of
-commit 526fcb7 and the layout of commit 3a09586, the database of the first whole run.
+The closure flow has routed twice from clean checkouts, and a third run is in progress
+(`runs/closure_routed_runs.rst`). Sign-off on the routed database of commit d72d610 passed
+23 checks, among them functional and shift-mode setup, clock-pin slew at TT, drc, lvs,
+gatesim and mutants, and failed on slew at 20 scan-enable and port buffer pins,
+shift-mode hold on `rst_n` (-7.9 ps), the port registers' clock window (78 ps against
+44.6) and static drop (3.56% against 3%). The second run (178d247) repaired slew at global
+route, and its sign-off, stopped after 714 s, passed electrical and shift-mode timing and
+still failed the clock window. The third run, a clean checkout of 7c70251 (late clock
+leaves fed a level earlier, macro clock buffers within 30 um of their macro, M5 straps every
+5.4 um), had routed globally with no overflow (setup +10.5 ps SS, hold +14.6 ps FF after
+repair, 74,953 cells) and was in detailed routing when this README was written; the clock
+window, static drop and the record stay in `signoff/pending` until it judges them. Unless
+a row says otherwise, the figures below come from the RTL of commit 526fcb7 and the layout
+of commit 3a09586, the database of the first whole run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,9 +64,8 @@ Closed:
   level, so flat timing across a hierarchy has nothing to judge.
 
 Open (each failing sign-off item stands in `signoff/pending`):
-- The route, final and ECO stages and the whole sign-off run of the current flow, and with
-  them `runs/signoff.csv`. The items that failed in the first whole run stay in
-  `signoff/pending` until a run shows them fixed.
+- The whole sign-off run of the current flow (the third run above), and with it
+  `runs/signoff.csv` and release 1.0. The items it judges stay in `signoff/pending`.
 - Clock slew at TT passed sign-off on the routed database of d72d610 (47.7 ps worst
   against 60); the late-leaf change of 5643963 moves leaves and is judged again.
 - Hold cells stay at about 5,400 after the tree: 2,021 of the previous flow's 5,689 sat at
@@ -70,7 +74,9 @@ Open (each failing sign-off item stands in `signoff/pending`):
 - Small repeats that `duplicates` still lists: the phase generators of the lane and the
   updater (10 lines) and the canceller and path search (8 lines) in the frozen RTL, the
   report block of `flow/cts_shift.tcl` against that of `flow/cts.tcl` (8 lines, by shape),
-  and a pause aim in the testbench against the beat source (7 lines, by shape).
+  a pause aim in the testbench against the beat source (7 lines, by shape), and the
+  access-counting block of the two SRAM models (10 lines), each of which must stand as
+  the macro's own module with the macro's ports.
 - The hand-off views are written by `make views` from the ECO database and read back by
   `make check-views`. Both have run only on a copy of the routed database of the previous
   flow, where every view passes (`doc/integration.rst` holds that run's figures, to be
