@@ -132,3 +132,27 @@ estimates at the typical corner were 113.9 ps (profile memory), 107.3 and 94.3 p
 banks 0 and 1), against 81.7 ps at most in run 2, whose routed database read 47.7 ps at
 sign-off. The route was stopped after a few minutes, and the macro buffers now stand no
 farther than 30 um from their macro (7c70251); the run went on again from the tree stage.
+
+Stages of run 3 (clean checkout of 7c70251, eight threads):
+
+======================  ===========  ==============================================
+Stage                   Wall time    Result
+======================  ===========  ==============================================
+placement               1,038 s      65,892 cells, setup +32.8 ps SS (ideal clocks),
+                                     pause pin register 2.90 um from its pin
+clock tree              405 + 44 s   84 leaf buffers; macros tapped at the input of
+                                     clkbuf_0_clk_regs, buffers 10.8 to 30.0 um from
+                                     the macros; 36 late leaves fed a level earlier,
+                                     255 balance buffers; 74,569 cells; setup +4.3 ps
+                                     SS, hold +14.6 ps FF; shift mode +213.9 and
+                                     +15.0 ps; no clock pin over 60 ps in the TT
+                                     estimate (57.6 ps worst)
+global route            (in route)   19 slew misses repaired (22 buffers, 10 resized),
+                                     no overflow; setup +10.5 ps SS, hold +14.6 ps FF;
+                                     74,953 cells
+detailed route          4,685 s      16,534 markers after the first pass, 2,168,
+                                     1,223, 51, then 0 after the fifth; 27.4 GB peak
+final                   154 s        extracted: setup +18.9 ps SS, hold +2.3 ps SS and
+                                     +6.0 ps FF, no slew miss
+ECO                     98 s         nothing to repair, routed database passed through
+======================  ===========  ==============================================

@@ -9,7 +9,7 @@ signed delay in 1/64 sample with its amplitude.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL is frozen at commit 526fcb7 (see
+**Status: not signed off.** The picture is the routed database of the third run (commit 7c70251, `make picture`). The RTL is frozen at commit 526fcb7 (see
 `runs/rtl_freeze.rst`). The outline is a 220.752 x 147.420 um core in a
 225.936 x 150.660 um die (34,040 um2, 3:2), from 9,382.4 um2 of synthesized cells and
 8,788.0 um2 of macros at 56% utilization.
