@@ -156,3 +156,27 @@ final                   154 s        extracted: setup +18.9 ps SS, hold +2.3 ps 
                                      +6.0 ps FF, no slew miss
 ECO                     98 s         nothing to repair, routed database passed through
 ======================  ===========  ==============================================
+
+Sign-off of run 3, within ``make signoff`` (``signoff run signoff/ranging_estimator.toml -j 8
+--record``, 1,629 s): ``SIGNOFF PASS``, 27 checks passed, none pending; lock, frozen,
+antenna, rebuilt, levels and faults not applicable, and record written rather than
+compared (``runs/signoff.csv``). Main figures:
+
+================================  ===========================================
+Figure                            Value
+================================  ===========================================
+setup, func, SS                   +10.4 ps
+hold, func, SS / FF               +2.3 ps / +6.0 ps
+setup, shift, SS                  +279.8 ps
+hold, shift, SS / FF              +2.3 ps / +6.0 ps
+clock-pin slew at TT              36.8 ps worst (limit 60)
+port registers against mean       28.4 ps (limit 44.6)
+clock insertion, skew at SS       338 ps mean, 63 ps
+power (workload, TT)              80.2 mW, 54.1 mW of it in the macros
+static drop                       2.59% (18.1 mV)
+placed cells, cell area           74,953, 11,291 um2, 62.1% of the core
+mutants                           29 of 30 and 20 of 20 (survivor 6)
+================================  ===========================================
+
+Each item that had failed in run 1 now passes: electrical slew (global-route repair),
+shift hold (late leaves), port skew (late leaves) and static drop (M5 grid).

@@ -26,6 +26,9 @@ final, d72d610         final       74,195    +26.7       0           +5.1 FF   0
 sign-off, d72d610      sign-off    74,195    +26.7       0           +7.8 FF          clean (3)    11,209
 global route, 178d247  groute      74,488    +10.8       0           +14.6 FF  0      not run      11,243
 final, 178d247         final       74,488    +20.7       0           +9.5 FF   0      0 (router)
+global route, 7c70251  groute      74,953    +10.5       0           +14.6 FF  0      not run
+final, 7c70251         final       74,953    +18.9       0           +6.0 FF   0      0 (router)   11,291
+sign-off, 7c70251      sign-off    74,953    +10.4       0           +6.0 FF          clean        11,291
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
@@ -39,7 +42,8 @@ table.
 Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
 ``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``, ``clock_tree_and_global_route.rst``, ``clock_tree_balance.rst``,
 ``rtl_freeze.rst`` (the freeze rows), ``first_full_signoff.rst``, ``clock_tree_delay_chain.rst``,
-``closure_routed_runs.rst`` (the d72d610 and 178d247 rows),
+``closure_routed_runs.rst`` (the d72d610, 178d247 and 7c70251 rows; 7c70251 is the recorded
+clean-checkout run, SIGNOFF PASS),
 ``closure_stage_fixes.rst`` (the e55922b rows, from the main build; the clock tree row is
 after the functional repair, with 73,902 cells after the shift-mode repair),
 ``broadcast_pause_timing.rst`` (the own timing check of the tone broadcast and pause

@@ -9,40 +9,33 @@ signed delay in 1/64 sample with its amplitude.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The picture is the routed database of the third run (commit 7c70251, `make picture`). The RTL is frozen at commit 526fcb7 (see
-`runs/rtl_freeze.rst`). The outline is a 220.752 x 147.420 um core in a
-225.936 x 150.660 um die (34,040 um2, 3:2), from 9,382.4 um2 of synthesized cells and
-8,788.0 um2 of macros at 56% utilization.
+**Status: SIGNOFF PASS** from one clean-checkout `make signoff THREADS=8` of commit
+7c70251 (`signoff run ... --record`, 27 checks passed, none pending; `runs/signoff.csv`
+recorded from it; `runs/closure_routed_runs.rst`, run 3). The picture is that run's
+routed database (`make picture`). The project's own checks of that run (`make -k checks`)
+were still running when this README was written, and release 1.0 has not been made. Later
+commits change only records, documents, the pending list and the picture target. The RTL
+is frozen at commit 526fcb7 (`runs/rtl_freeze.rst`). The outline is a 220.752 x 147.420
+um core in a 225.936 x 150.660 um die (34,040 um2, 1.4996:1), from 9,382.4 um2 of
+synthesized cells and 8,788.0 um2 of macros at 56% utilization.
 
-The closure flow has routed twice from clean checkouts, and a third run is in progress
-(`runs/closure_routed_runs.rst`). Sign-off on the routed database of commit d72d610 passed
-23 checks, among them functional and shift-mode setup, clock-pin slew at TT, drc, lvs,
-gatesim and mutants, and failed on slew at 20 scan-enable and port buffer pins,
-shift-mode hold on `rst_n` (-7.9 ps), the port registers' clock window (78 ps against
-44.6) and static drop (3.56% against 3%). The second run (178d247) repaired slew at global
-route, and its sign-off, stopped after 714 s, passed electrical and shift-mode timing and
-still failed the clock window. The third run, a clean checkout of 7c70251 (late clock
-leaves fed a level earlier, macro clock buffers within 30 um of their macro, M5 straps every
-5.4 um), had routed globally with no overflow (setup +10.5 ps SS, hold +14.6 ps FF after
-repair, 74,953 cells) and was in detailed routing when this README was written; the clock
-window, static drop and the record stay in `signoff/pending` until it judges them. Unless
-a row says otherwise, the figures below come from the RTL of commit 526fcb7 and the layout
-of commit 3a09586, the database of the first whole run.
+Every figure below comes from that run unless the row names another. Timing through the
+SRAM macros rests on typical-only views, so those paths are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | func mode: setup +6.7 ps (SS), hold +7.5 ps (FF), signed-off parasitics; shift mode open | runs/first_full_signoff.rst |
-| Fabric clock | 400 MHz | met at every corner in func mode | runs/first_full_signoff.rst |
-| Round length | 64,000 cycles at 8 lanes, 85,333 at 6 | 76,602 cycles at 6 lanes; 52,167 at 8 lanes on the RTL | sign-off `bench_round_cycles` (build/signoff/full_routed); runs/eight_lane_round.rst |
-| Results | bit-exact against the reference model | 11 runs pass on the RTL and, from random and all-ones starts, on the synthesized and routed netlists; lines and branches 100% (three points excluded); SRAM accesses counted and frozen with pause; mutants 29 of 30 and 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | func: setup +10.4 ps (SS), hold +2.3 ps (SS) and +6.0 ps (FF); shift: setup +279.8 ps (SS), hold +2.3 ps (SS); 44,627 endpoints timed | sign-off `slack` |
+| Fabric clock | 400 MHz | met at every corner in both modes | sign-off `slack` |
+| Round length | 64,000 cycles at 8 lanes, 85,333 at 6 | 76,602 cycles at 6 lanes; 52,167 at 8 lanes on the RTL | sign-off `bench_round_cycles`; runs/eight_lane_round.rst |
+| Results | bit-exact against the reference model | 11 runs pass on the RTL and, from random and all-ones starts, on the synthesized and routed netlists (22 of 22); lines and branches 100% (three points excluded); SRAM accesses counted and frozen with pause; mutants 29 of 30 and 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Lane count | 6 to 10 | 6 | runs/synthesis_lane_count.rst |
-| Placed cells | about 50,000 | 65,930 placed, 73,902 after the tree (5,455 hold cells) on commit e55922b; 73,856 routed on the previous flow | runs/closure_stage_fixes.rst |
-| Outline | 3:2 at 56% starting utilization | 220.752 x 147.420 um core, 55.8% at synthesis; die 225.936 x 150.660 um (1.4996:1); 61.7% routed on the previous flow | runs/rtl_freeze.rst, `make check-utilization` |
-| SLVT share | at most 35% of cells | 11.1% of cells, 9.2% of cell area | `make check-vt` on the routed database |
-| Pause freeze | last flop frozen within 3 cycles | 3 cycles for flops and SRAM enables over 276 pauses, every phase of the round paused, routed netlist | `make check-pause`, runs/pause_regression.rst |
-| Clock tree | skew at port registers within sign-off's window | port registers -8.7 to +27.2 ps of the mean; all registers 49 ps spread, 384 ps insertion at SS | sign-off `clocks`, `make check-clock-tree` |
-| Power | | 80.1 mW on the workload, 54.0 mW of it in the SRAM macros | sign-off `power` (build/signoff/power_routed) |
-| Static IR drop | 3% per rail | 2.79% (19.5 mV) | sign-off `ir` (build/signoff/power_routed) |
+| Placed cells | about 50,000 | 65,892 placed, 74,953 routed (6,441 hold buffers, 2,505 clock tree cells) | runs/closure_routed_runs.rst |
+| Outline | 3:2 at 56% starting utilization | 55.8% at synthesis, 62.1% routed; die 1.4996:1, 34,040 um2 | sign-off `goals`, `size` |
+| SLVT share | at most 35% of cells | 11.0% of cells on the routed database | final stage report (`make check-vt` in the own checks) |
+| Pause freeze | last flop frozen within 3 cycles | 3 cycles for flops and SRAM enables over 276 pauses on the previous routed netlist | runs/pause_regression.rst (`make check-pause` on this run's netlist pending) |
+| Clock tree | clock pins at most 60 ps at TT; port registers within 5% of the period of their mean | clock-pin slew 36.8 ps worst; port registers within 28.4 ps of the mean; insertion 338 ps mean, 63 ps spread at SS | sign-off `clocks` |
+| Power | | 80.2 mW on the workload, 54.1 mW of it in the SRAM macros (estimate: typical-only SRAM views plus assumed macro power), clock 8.7 mW | sign-off `power` |
+| Static IR drop | 3% per rail | 2.59% (18.1 mV) | sign-off `ir` |
 | DRC, LVS | clean | clean (KLayout deck on 74 of 368 windows; LVS by metal trace, macros as black boxes) | sign-off `drc`, `lvs` |
 
 ## What is closed and what is open
@@ -63,11 +56,16 @@ Closed:
   tone broadcast and pause nets with no multicycle or false path. The block is one flat
   level, so flat timing across a hierarchy has nothing to judge.
 
-Open (each failing sign-off item stands in `signoff/pending`):
-- The whole sign-off run of the current flow (the third run above), and with it
-  `runs/signoff.csv` and release 1.0. The items it judges stay in `signoff/pending`.
-- Clock slew at TT passed sign-off on the routed database of d72d610 (47.7 ps worst
-  against 60); the late-leaf change of 5643963 moves leaves and is judged again.
+Closed by the clean-checkout run of 7c70251: sign-off passes every check (SIGNOFF PASS),
+and `signoff/pending` is empty.
+
+Open:
+- Release 1.0 (`signoff run --release` and `runs/release_1.0.rst`) has not been made.
+- The own checks of that run (`make -k checks`: pause freeze and scan shift on its
+  netlist, views read back, clock tree, broadcast and pause timing) had not finished when
+  this README was written; the integration notes' figures (views, insertion, port arcs,
+  drop, chains) and the broadcast and pause excerpt are still those of the previous
+  routed database, marked *pre-ECO*, and are to be refreshed from this run.
 - Hold cells stay at about 5,400 after the tree: 2,021 of the previous flow's 5,689 sat at
   SRAM inputs, 1,986 between registers (1,678 of them only for the 15 ps margin) and
   1,366 on scan paths (`runs/clock_tree_delay_chain.rst`).
