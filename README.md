@@ -61,6 +61,11 @@ and `signoff/pending` is empty.
 
 Open:
 - Release 1.0 (`signoff run --release` and `runs/release_1.0.rst`) has not been made.
+- In the recorded run, `make -k checks` ran the ECO stage again (the same pass-through
+  copy) although its inputs had not changed: the pass-through copy most likely keeps the
+  older date of `6_final.odb`, so `7_eco.odb` stays older than its stamp. Not yet fixed.
+- Functional hold has 2.3 ps of margin at SS in sign-off; a parent that sees the block's
+  hold a few ps worse in flat timing would need margin of its own.
 - The own checks of that run (`make -k checks`: pause freeze and scan shift on its
   netlist, views read back, clock tree, broadcast and pause timing) had not finished when
   this README was written; the integration notes' figures (views, insertion, port arcs,
