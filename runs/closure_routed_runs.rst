@@ -180,3 +180,21 @@ mutants                           29 of 30 and 20 of 20 (survivor 6)
 
 Each item that had failed in run 1 now passes: electrical slew (global-route repair),
 shift hold (late leaves), port skew (late leaves) and static drop (M5 grid).
+
+Own checks of run 3 (``make -k checks`` within the same ``make signoff``): floorplan 16 of
+16, cell models, pause freeze (``build/flow/7_eco.v``, 276 pauses, flops and SRAM enables
+frozen from edge 3 at the latest), four-state reset, scan shift (all eight chains, 276 s),
+SLVT share 5 of 5, utilization 4 of 4, broadcast and pause timing 13 of 13 and hand-off
+views 15 of 15 passed. The clock tree check failed one item of eleven:
+
+::
+
+   FAIL clk_fast_macros        7 SRAM clock pins, arrival 180.9 / 212.1 / 235.9 ps, -22.0 to +33.0 ps from the register mean
+   PASS clk_slow_macros        7 SRAM clock pins, arrival 297.2 / 329.8 / 355.7 ps, -40.4 to +18.2 ps from the register mean
+   PASS clk_slow_spread        10096 registers, arrival 295.1 / 337.5 / 358.1 ps (min / mean / max), spread 63.0 ps
+
+The limit is +30 ps after the register mean. The macros now join before balancing, so
+their lead is set against the mean before balancing pads the early branches; at FF one
+macro ends 33.0 ps after the mean. Sign-off's timing through the macros passes. The
+checks also ran the ECO stage again (87.5 s, the same pass-through copy), although its
+inputs had not changed.

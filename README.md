@@ -32,7 +32,7 @@ SRAM macros rests on typical-only views, so those paths are estimates.
 | Placed cells | about 50,000 | 65,892 placed, 74,953 routed (6,441 hold buffers, 2,505 clock tree cells) | runs/closure_routed_runs.rst |
 | Outline | 3:2 at 56% starting utilization | 55.8% at synthesis, 62.1% routed; die 1.4996:1, 34,040 um2 | sign-off `goals`, `size` |
 | SLVT share | at most 35% of cells | 11.0% of cells on the routed database | final stage report (`make check-vt` in the own checks) |
-| Pause freeze | last flop frozen within 3 cycles | 3 cycles for flops and SRAM enables over 276 pauses on the previous routed netlist | runs/pause_regression.rst (`make check-pause` on this run's netlist pending) |
+| Pause freeze | last flop frozen within 3 cycles | 3 cycles for flops and SRAM enables over 276 pauses on this run's netlist (7_eco.v) | `make check-pause`, runs/pause_regression.rst |
 | Clock tree | clock pins at most 60 ps at TT; port registers within 5% of the period of their mean | clock-pin slew 36.8 ps worst; port registers within 28.4 ps of the mean; insertion 338 ps mean, 63 ps spread at SS | sign-off `clocks` |
 | Power | | 80.2 mW on the workload, 54.1 mW of it in the SRAM macros (estimate: typical-only SRAM views plus assumed macro power), clock 8.7 mW | sign-off `power` |
 | Static IR drop | 3% per rail | 2.59% (18.1 mV) | sign-off `ir` |
@@ -66,9 +66,16 @@ Open:
   older date of `6_final.odb`, so `7_eco.odb` stays older than its stamp. Not yet fixed.
 - Functional hold has 2.3 ps of margin at SS in sign-off; a parent that sees the block's
   hold a few ps worse in flat timing would need margin of its own.
-- The own checks of that run (`make -k checks`: pause freeze and scan shift on its
-  netlist, views read back, clock tree, broadcast and pause timing) had not finished when
-  this README was written; the integration notes' figures (views, insertion, port arcs,
+- One own check of that run fails: the clock tree check puts the SRAM clock pins at
+  -22.0 to +33.0 ps of the clk register mean at FF, against its limit of +30 ps (SS:
+  -40.4 to +18.2 ps). Since 90791dd the macros join the tree before balancing, which
+  then raises the register mean less than the macro taps assumed. Every other own check
+  of `make -k checks` passed on that run: floorplan 16/16, cell models, pause freeze on its
+  netlist (7_eco.v: 276 pauses, flops and SRAM enables frozen from edge 3, limit 3),
+  four-state reset, scan shift through all eight chains, SLVT share, utilization,
+  broadcast and pause timing 13/13 (tone hold +9.1 ps, pause hold +16.8 ps at FF, no
+  exception on these paths) and hand-off views read back 15/15.
+- The integration notes' figures (views, insertion, port arcs,
   drop, chains) and the broadcast and pause excerpt are still those of the previous
   routed database, marked *pre-ECO*, and are to be refreshed from this run.
 - Hold cells stay at about 5,400 after the tree: 2,021 of the previous flow's 5,689 sat at
