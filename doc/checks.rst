@@ -277,9 +277,9 @@ both clocks                    half the clk period             at its port regis
                                                                (22 ps) stays inside the hold
                                                                margin
 SRAM clock pins against the    60 ps before to 30 ps after     the clock tree stage clocks
-clk register mean                                              the SRAMs 45 ps ahead, and a
-                                                               late SRAM clock costs read
-                                                               path slack
+clk register mean                                              the SRAMs ahead of the
+                                                               registers, and a late SRAM
+                                                               clock costs read path slack
 =============================  ==============================  ==============================
 
 A clock that reaches no register fails, and so does an SRAM clock pin that ``clk`` does not

@@ -111,10 +111,13 @@ edge, next to the register file. Both trees are built by the clock tree stage
   mean arrival of the latest tenth of the registers.
 * The SRAM clock pins are taken off the clock net before the tree is built, since the tree
   builder would give the macros a tree of their own, clocked well ahead of the registers.
-  Each then hangs on a buffer of its own, beside a buffer on the path to the nearest
-  free-running register, chosen so that the macro is clocked about 45 ps ahead of the
-  registers' mean at FF. That lead shortens the hold repair on the macro inputs, and the
-  read path has slack to spare.
+  Each then hangs on a BUFx16f of its own, at most 30 um from the macro, fed from the input
+  of a buffer on the path to the nearest free-running register, chosen so that the macro
+  is clocked about 45 ps ahead of the registers' mean at FF before balancing. After
+  balancing, a macro later than the registers' mean at FF is fed a level up the tree, and
+  one that then comes more than 45 ps ahead of the mean at SS gets BUFx4f delay buffers
+  ahead of its own buffer (*MACRO ALIGNMENT* in ``flow/cts.tcl``). The lead shortens the
+  hold repair on the macro inputs, and the register-to-macro paths have slack to spare.
 * Scan chains keep the flops of one clock net together, so that shift paths seldom cross
   between branches.
 

@@ -165,11 +165,13 @@ set macro_clock_lead [env_or MACRO_CLOCK_LEAD 45]
 set macro_clock_reach [expr {[ord::microns_to_dbu [env_or MACRO_CLOCK_REACH 30]]}]
 set target [expr {[mean_clock_arrival clk fast] - $macro_clock_lead}]
 
-proc fast_arrival {pin} {
+proc corner_arrival {pin corner} {
   set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0] rise]
-  if {![dict exists $arrivals clk fast]} { return 0.0 }
-  return [expr {[dict get $arrivals clk fast] * 1e12}]
+  if {![dict exists $arrivals clk $corner]} { return 0.0 }
+  return [expr {[dict get $arrivals clk $corner] * 1e12}]
 }
+
+proc fast_arrival {pin} { return [corner_arrival $pin fast] }
 
 proc driver_of {net} {
   foreach pin [$net getITerms] {
@@ -179,6 +181,7 @@ proc driver_of {net} {
 }
 
 set macro_index 0
+set macro_clock_buffers {}
 set macro_clock_buffer [[ord::get_db] findMaster $clock_root_buffer]
 foreach {macro_pin original_net} $macro_clock_pins {
   lassign [pin_location $macro_pin] macro_x macro_y
@@ -217,6 +220,7 @@ foreach {macro_pin original_net} $macro_clock_pins {
     $buffer setLocation [expr {round($macro_x + $share * ($mirror_x - $macro_x))}] \
       [expr {round($macro_y + $share * ($mirror_y - $macro_y))}]
     $buffer setPlacementStatus PLACED
+    lappend macro_clock_buffers $macro_pin $buffer
     puts [format "%s: clock from %s's input, buffer %.1f um from the macro" \
       [[$macro_pin getInst] getName] [$mirror getName] [ord::dbu_to_microns [expr {round($share * $span)}]]]
   }
@@ -380,8 +384,78 @@ dict for {head arrivals} $branches {
   puts $balance_report [format "%-60s %5d registers  %6.1f to %6.1f ps" [$head getName] \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-close $balance_report
 utl::info FLW 401 "Clock balancing: $balance_index buffers, target [format %.1f $target] ps"
+
+# MACRO ALIGNMENT
+# The macros' taps were chosen from arrivals before balancing, which then moved the
+# registers' mean. In the recorded run of 7c70251 the macros far from the tree's trunk
+# (station banks 0 and 1, the profile memory) came 35 to 42 ps after the registers' mean
+# at the fast corner here, and up to 33 ps after it on the routed database, against the
+# clock tree check's 30: each hangs on the trunk's widest net by a spur of up to 100 um.
+# A macro later than the registers' mean at the fast corner by more than MACRO_CLOCK_LATE
+# has its buffer fed from the net a level up the tree. That step is coarse (40 to 75 ps at
+# the slow corner, as the spur leaves the wide net), so a macro that then comes ahead of
+# the mean at the slow corner by more than MACRO_CLOCK_EARLY gets a BUFx4f in series
+# ahead of its buffer, one a round, while it stays ahead of the mean at the fast corner
+# by at least MACRO_CLOCK_STEP. The macros' paths have room for both: register-to-macro
+# setup slack was 199 ps or more at the slow corner in that run.
+set macro_clock_late [env_or MACRO_CLOCK_LATE 0]
+set macro_clock_early [env_or MACRO_CLOCK_EARLY 45]
+set macro_clock_step [env_or MACRO_CLOCK_STEP 10]
+set macro_moves 0
+set macro_delays 0
+
+proc delay_macro_buffer {buffer} {
+  global balance_buffer macro_delays
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set delay [odb::dbInst_create $block $balance_buffer macro_clock_delay_$macro_delays]
+  set output [odb::dbNet_create $block macro_clock_delay_net_$macro_delays]
+  $output setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $output
+  $input connect $output
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  incr macro_delays
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set mean_fast [mean_clock_arrival clk fast]
+  set mean_slow [mean_clock_arrival clk slow]
+  set changed 0
+  foreach {macro_pin buffer} $macro_clock_buffers {
+    set name [[$macro_pin getInst] getName]
+    set fast [expr {[corner_arrival $name/clk fast] - $mean_fast}]
+    set slow [expr {[corner_arrival $name/clk slow] - $mean_slow}]
+    set input [$buffer findITerm A]
+    set driver [driver_of [$input getNet]]
+    if {$fast > $macro_clock_late} {
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      if {[string match macro_clock_delay_* [$driver getName]]} continue
+      set upper [[$driver findITerm A] getNet]
+      if {$upper eq "NULL"} continue
+      $input disconnect
+      $input connect $upper
+      incr macro_moves
+      set action "fed from [$driver getName]'s input"
+    } elseif {$slow < -$macro_clock_early && $fast < $macro_clock_late - $macro_clock_step} {
+      delay_macro_buffer $buffer
+      set action "one delay buffer added"
+    } else {
+      continue
+    }
+    incr changed
+    puts $balance_report [format "macro %-48s %+6.1f ps fast, %+6.1f ps slow: %s" \
+      $name $fast $slow $action]
+  }
+  if {!$changed} break
+}
+close $balance_report
+utl::info FLW 404 "Macro clock buffers fed a level earlier: $macro_moves, delay buffers: $macro_delays"
 
 # The balance buffers and the macros' clock buffers are legalized together.
 detailed_placement

@@ -43,8 +43,11 @@ foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta
 set eco_script [env_or ECO_SCRIPT ""]
 if {![llength $misses] && $eco_script eq ""} {
   utl::info FLW 420 "Nothing to repair at sign-off parasitics; [file tail $start_db] passed through"
+  # The copies get the time of the copy: file copy keeps the source's date, which left
+  # 7_eco.odb older than its stamp, so that make ran the stage again each time.
   foreach suffix {odb def v gds spef} {
     file copy -force [file rootname $start_db].$suffix $build_dir/7_eco.$suffix
+    file mtime $build_dir/7_eco.$suffix [clock seconds]
   }
   report_stage 7_eco
   exit
