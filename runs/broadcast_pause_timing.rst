@@ -37,14 +37,14 @@ The excerpt below is written by ``make timing-excerpt``
 
 From ``build/flow/7_eco.odb`` with ``build/flow/7_eco.spef``:
 
-=====  ===========  =========  ================  ============================================
+=====  ===========  =========  ================  ======================================
 Group  Check        Endpoints  Worst slack (ps)  Worst endpoint
-=====  ===========  =========  ================  ============================================
-tone   setup at SS  258        +417.2            ``lanes[3].u_lane.u_input_gate.u_icg/ENA``
-tone   hold at FF   258        +15.2             ``u_tone_reader.tone_q[12]_reg/SI``
-pause  setup at SS  229        +104.5            ``lanes[2].u_lane.u_product_gate.u_icg/ENA``
-pause  hold at FF   229        -0.5              ``u_sequencer.pause_pin_reg/D``
-=====  ===========  =========  ================  ============================================
+=====  ===========  =========  ================  ======================================
+tone   setup at SS  258        +489.2            ``lanes[5].u_lane.in_i[7]_reg/D``
+tone   hold at FF   258        +12.1             ``lanes[0].u_lane.in_first_reg/D``
+pause  setup at SS  229        +36.3             ``u_sequencer.pause_pin_reg/D``
+pause  hold at FF   229        +13.0             ``u_station_bank_3.hold_valid_reg/SI``
+=====  ===========  =========  ================  ======================================
 
 =====  ==============================  =================  =================================================================  =======
 Mode   Line                            Command            Objects                                                            Reaches
