@@ -1,12 +1,13 @@
 Broadcast and pause timing
 ==========================
 
-``make check-timing-report THREADS=4`` on the routed database of the frozen RTL, before the
-ECO stage (``build/flow/6_final.odb`` and its SPEF of the flow at commit 3a09586, copied in as
-``build/flow/7_eco.odb`` and ``7_eco.spef``), on the working tree of commit ab37032. Setup is
+``make check-timing-report`` within the clean-checkout ``make signoff`` of commit 7f4fbd7,
+on the signed-off database (``build/flow/7_eco.odb`` with ``build/flow/7_eco.spef``, the ECO
+stage's pass-through of the routed database; ``closure_routed_runs.rst``, run 4). Setup is
 judged at SS and hold at FF, with the flow's own extraction, and the SDC is read as written
-(``scan_en`` and ``test_mode`` held low). The tables below will be regenerated on the
-signed-off database.
+(``scan_en`` and ``test_mode`` held low). The first version of this record was taken on the
+routed database of the frozen RTL before the ECO stage (commit 3a09586's flow); its one
+miss is described under Results.
 
 What the check now reports
 --------------------------
@@ -71,32 +72,32 @@ shift  ranging_estimator_shift.sdc:90  set_max_delay      -from rst_n -to u_regi
 Results
 -------
 
-Every endpoint of both groups has a timed single-cycle path at both corners, and no
-exception of either mode reaches them. The tone group's worst hold endpoint is a scan
-stitch (a tone register's output to the next flop's ``SI``), which the functional mode times
-because the scan flops' arcs carry no condition.
+Every endpoint of both groups has a timed single-cycle path at both corners, no exception
+of either mode reaches them, and all 13 items pass: 258 tone endpoints and 229 pause
+endpoints (153 clock-gate enables and 7 SRAM chip enables among them). The tone group's
+worst hold endpoint is an input register of lane 0; its worst setup (+489.2 ps at SS) is
+in lane 5.
 
-One check fails: the pause pin register misses hold by 0.5 ps at FF.
-
-::
+The pause group's worst setup is now at its pin register, +36.3 ps at SS, under the
+port's budget::
 
    Startpoint: pause (input port clocked by clk)
    Endpoint: u_sequencer.pause_pin_reg
-                         201.9  201.9   clock network delay (propagated)
-                           0.0  201.9 v input external delay
-                         247.1  247.1   clock network delay (propagated)
-                                 -0.5   slack (VIOLATED)
+                         359.8  359.8   clock network delay (propagated)
+                         447.0  806.8 v input external delay
+                          84.7  897.3 v hold9854/Y (HB4xp67_ASAP7_75t_L)
+                          82.2  979.5 v hold4157/Y (HB4xp67_ASAP7_75t_L)
+                          82.4 1091.2 v hold4158/Y (HB4xp67_ASAP7_75t_L)
+                          36.3   slack (MET)
 
-The input delay counts from the registers' mean arrival (201.9 ps at FF), while the pin
-register is clocked 45 ps later, and the path from the pin is short. The ECO stage's hold
-repair is meant to close it. The pin register stands 135 um from the ``pause`` pin, in the
-sequencer.
+The register stands 2.9 um from the pin and is clocked 30 ps ahead of the registers'
+mean, so hold repair put three delay cells (about 250 ps at SS) on the pin's input. On the
+first database, with the register 135 um from the pin and clocked 45 ps after the mean,
+that path missed hold by 0.5 ps at FF and met setup with 104.5 ps.
 
 Not checked here
 ----------------
 
-* The figures are from the database before the ECO stage. The signed-off run has not
-  been judged.
 * Timing in shift mode is not judged by this check: OpenSTA passes no clock edge through
   a clock gate whose test enable is held at 1. Only the shift SDC's exceptions and
   constants are judged against the groups.

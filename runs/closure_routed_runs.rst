@@ -1,9 +1,10 @@
 Routed runs of the closure flow
 ===============================
 
-Three clean checkouts of the closure flow, each built by ``HOME=/tmp/cleanhome make signoff
+Four clean checkouts of the closure flow, each built by ``HOME=/tmp/cleanhome make signoff
 THREADS=8`` in a folder of its own. The first two were stopped once they had shown what
-they could; the third is the recorded run (``runs/signoff.csv``, see the README).
+they could; the third passed sign-off with one own check failing; the fourth is the
+recorded run (``runs/signoff.csv``, see the README).
 
 Run 1: commit d72d610
 ---------------------
@@ -198,3 +199,88 @@ their lead is set against the mean before balancing pads the early branches; at 
 macro ends 33.0 ps after the mean. Sign-off's timing through the macros passes. The
 checks also ran the ECO stage again (87.5 s, the same pass-through copy), although its
 inputs had not changed.
+
+Run 4: commit 7f4fbd7
+---------------------
+
+The SRAM clock miss of run 3, read on that run's placed database (the tree stage's
+estimate, fast corner, against the registers' mean after balancing): every macro hung by
+a BUFx16f on the output net of ``clkbuf_regs_0_clk``, the trunk's widest net (fanout 19),
+and the far ones (station banks 0 and 1, the profile memory) reached their buffers through
+spurs of up to 100 um, 34 to 83 ps after the trunk buffer's input. They came +35.5 to
++42.0 ps after the mean at FF (+33.0 ps routed). The register-to-macro paths had 199 ps or
+more of setup slack at SS on run 3's database, and the macro-to-register paths 129 ps or
+more of hold slack at FF, so the macros could move earlier.
+
+Fix (``flow/cts.tcl``, MACRO ALIGNMENT, after balancing): a macro later than the mean at
+FF is fed a level up the tree; one that then comes more than 45 ps ahead of the mean at SS
+gets BUFx4f delay buffers ahead of its own buffer. A first version with the move alone
+left station bank 2 at -75 ps at SS (estimate), past the check's -60 ps, since the step
+off the wide net is 40 to 75 ps at SS. With both, on run 3's placed database (8 threads,
+outside the flow): four macros moved up, six delay buffers; estimate -22 to +3 ps at FF
+and -44 to -10 ps at SS, against -24 to +42 and -43 to +28 before. The ECO stage's
+pass-through copies now also carry the time of the copy, so that make no longer runs the
+stage again.
+
+======================  ===========  ==============================================
+Stage                   Wall time    Result
+======================  ===========  ==============================================
+synthesis, placement    65 + 813 s   same netlist and placement as run 3
+clock tree              457 + 39 s   macros aligned as above; 74,002 cells (564
+                                     fewer than run 3); setup +6.1 ps SS, hold
+                                     +14.8 ps FF; shift +217.5 and +15.0 ps; no clock
+                                     pin over 60 ps in the TT estimate (57.6 worst)
+global route            (in route)   no overflow; 19 slew misses repaired; setup
+                                     -28.2 ps SS before repair, +10.3 after; hold
+                                     +14.8 ps FF (352 hold buffers); 74,380 cells
+detailed route          4,307 s      16,480 markers after the first pass, 2,135,
+                                     1,252, 29, then 0 after the fifth; 27.4 GB peak
+final                   140 s        extracted: setup +14.8 ps SS, hold +7.1 ps SS
+                                     and +2.2 ps FF, no slew miss
+ECO                     77 s         nothing to repair, routed database passed through
+======================  ===========  ==============================================
+
+Sign-off of run 4, within ``make signoff`` (``signoff run signoff/ranging_estimator.toml -j 8
+--record``): ``SIGNOFF PASS``, 27 checks passed, none pending; lock (no lock folder beside
+the clean checkout), frozen, antenna, rebuilt, levels and faults not applicable, and record
+written rather than compared (``runs/signoff.csv``). Main figures:
+
+================================  ===========================================
+Figure                            Value
+================================  ===========================================
+setup, func, SS                   +7.2 ps (res_ready to u_detector.res_data[52])
+hold, func, SS / FF               +7.1 ps / +2.2 ps (a scan path in the banks)
+setup, shift, SS                  +272.3 ps
+hold, shift, SS / FF              +7.1 ps / +2.2 ps
+clock-pin slew at TT              38.2 ps worst (limit 60)
+port registers against mean       44.3 ps at SS (limit 44.6)
+clock insertion, skew at SS       338 ps mean, 84 ps
+power (workload, TT)              80.2 mW, 54.1 mW of it in the macros
+static drop                       2.59% (18.1 mV)
+placed cells, cell area           74,380, 11,233 um2, 61.9% of the core
+hold buffers in the netlist       5,862 (run 3: 6,441)
+mutants                           29 of 30 and 20 of 20 (survivor 6)
+================================  ===========================================
+
+Own checks (``make -k checks`` within the same ``make signoff``), every one passed: floorplan
+16 of 16, cell models, pause freeze (``build/flow/7_eco.v``, 276 pauses, flops and SRAM
+enables frozen from edge 3 at the latest), four-state reset, scan shift (all eight chains,
+192 s), SLVT share 5 of 5, utilization 4 of 4, clock tree 11 of 11, broadcast and pause
+timing 13 of 13 and hand-off views 4 of 4 readers. The ECO stage did not run again. From
+the clock tree check::
+
+   PASS clk_slow_spread        10096 registers, arrival 299.0 / 338.4 / 382.7 ps (min / mean / max), spread 83.7 ps
+   PASS clk_slow_macros        7 SRAM clock pins, arrival 294.7 / 302.9 / 318.5 ps, -43.7 to -19.8 ps from the register mean
+   PASS clk_fast_spread        10096 registers, arrival 181.4 / 203.8 / 235.9 ps (min / mean / max), spread 54.4 ps
+   PASS clk_fast_macros        7 SRAM clock pins, arrival 176.1 / 187.9 / 200.4 ps, -27.7 to -3.4 ps from the register mean
+
+What the alignment cost: the port-register window rose from 28.4 to 44.3 ps at SS, 0.3 ps
+inside its limit, and the spread at SS from 63.0 to 83.7 ps. Both come from one branch:
+the detector's result registers (``clock_leaf_buffer_15``, six balance buffers) hang on
+the output of ``delaybuf_63_clk``, the same trunk net to which the alignment moved four
+macro spurs after balancing (fanout 6 to 10). The tree stage's estimate of the branch's
+first balance buffer input went from 247.3 to 266.5 ps at SS, and the routed arrival of
+``u_detector.res_data[8]_reg`` from 351.4 to 382.7 ps. The balance was set before the
+macros moved, so nothing took that back. The fix in view is to balance again after the
+alignment, or to give the macros a trunk buffer of their own so that their spurs load no
+register branch; neither has run.

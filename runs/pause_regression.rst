@@ -5,8 +5,10 @@ The ranging estimator must give the same results, bit for bit, whether or not th
 controller pauses it, and every frozen flop and SRAM enable must stop within 3 cycles of
 the ``pause`` pin (*Ranging estimator specification*, Pause). The ``pause_random`` run of the
 testbench shows the first on single-station rounds, and the pause freeze check measures the
-second on the netlist. This record gives both for the working tree of commit ab37032 with
-the changes below.
+second on the netlist. The run and its phase count were made on the working tree of commit
+ab37032 with the changes below; the freeze latency comes from the signed-off netlist of
+commit 7f4fbd7, whose testbench is the same apart from the SRAM access counting merged
+since.
 
 Changes to the run
 ------------------
@@ -55,7 +57,7 @@ coverage and mutants checks (``signoff run signoff/ranging_estimator.toml --only
 design,bench``, ``--only coverage`` and ``--only mutants``, each with ``--out`` under
 ``build/signoff`` and ``-j 4``). The mutants check catches 28 of 30 and 18 of 20 as
 before, with the same survivors (6, 29, 102 and 104). Sign-off's gate-level runs were not
-repeated. The changed ``pause_random`` run passes on the routed netlist inside the freeze
+repeated. The changed ``pause_random`` run passes on the signed-off netlist inside the freeze
 check below.
 
 Pauses by phase
@@ -90,24 +92,21 @@ come before the round ended.
 Freeze latency on the netlist
 -----------------------------
 
-The ECO stage's netlist has not been written yet. The routed netlist of the layout of
-commit 3a09586 (``build/flow/6_final.v`` and ``6_final.odb``) was copied to
-``build/flow/7_eco.v`` and ``7_eco.odb``, so the figures below are those of the routed
-netlist, with its clock tree and hold buffers, and must be taken again on the ECO
-stage's netlist once it exists.
+On the signed-off netlist: ``build/flow/7_eco.v`` of the clean-checkout ``make signoff`` of
+commit 7f4fbd7 (``runs/closure_routed_runs.rst``, run 4), with its clock tree, hold
+buffers and the ECO stage's pass-through. The first two checks ran within that
+``make signoff``; the phase count and the freeze check with the phases ran afterwards on
+the same build::
 
-::
-
-   make -o build/flow/7_eco.odb check-pause
-   make -o build/flow/7_eco.odb check-scan
+   make check-pause
+   make check-scan
    make pause-phases
    python3 scripts/pause_freeze_check.py --phases build/checks/pause_phases/sim.log
 
-``-o`` keeps make from running the ECO stage over the copy. The last command repeats the
-first with the phases of the RTL run. From it::
+From the last command (the same bench, seed and pauses as ``make check-pause``)::
 
-   PASS netlist        build/flow/7_eco.v: 73863 cells, 10601 flops, 7 SRAM macros; 2482 clock tree, 5886 hold buffers, 1 tie cells; 0 physical-only masters stubbed
-   PASS bench          +test=pause_random +seed=11 on the netlist, 280 s, 276 random pauses, 15087 paused cycles, 59 of the pauses aimed
+   PASS netlist        build/flow/7_eco.v: 74387 cells, 10585 flops, 7 SRAM macros; 2505 clock tree, 5862 hold buffers, 29 tie cells; 0 physical-only masters stubbed
+   PASS bench          +test=pause_random +seed=11 on the netlist, 260 s, 276 random pauses, 15087 paused cycles, 59 of the pauses aimed
    PASS episodes       276 pause episodes judged over 15087 frozen edges, 0 with a core reset left out, 0 not covered by the dump
    PASS frozen_flops   0 changes of 0 frozen flops from edge 3 to the release
    PASS sram_idle      0 SRAM chip enables high from edge 3 to the release
@@ -125,14 +124,14 @@ flop latency                     3                          3
 SRAM latency                     not measured (no access    3
                                  from edge 3)
 flops changing on edge 2         209 pauses                 264 pauses
-run time, build included         5.2 min (build 138 s)      6.5 min (build 143 s)
+run time, build included         5.2 min (build 138 s)      7.0 min (build 171 s)
 ===============================  =========================  =========================
 
-Both columns are of the routed netlist. The old testbench gave the same 211 pauses and
-latency 3 on the synthesized netlist, which the check read before. The scan check passes
-on every chain of the routed netlist in 230 s (seven clk chains of 1,444 flops, the hclk
-chain of 485), and also on a netlist written from the database with its taps and fillers, whose
-five masters get empty modules.
+The old testbench's column is of the routed netlist of the layout of commit 3a09586 (and
+gave the same 211 pauses and latency 3 on the synthesized netlist); the changed
+testbench's column is of the signed-off netlist. The scan check passes on every chain of
+the signed-off netlist in 192 s (seven clk chains of 1,441 or 1,442 flops, the hclk chain
+of 485).
 
 Bad inputs
 ----------
@@ -170,5 +169,6 @@ What is not covered
 * Pauses in the result phase are at most 16 cycles long, and in the cancellation at most
   71, since only six and eight pauses landed there. Multi-station rounds are paused by
   ``pause_aimed`` and ``paths``, and are not counted by phase.
-* The freeze check is a zero-delay simulation, and the figures are of the routed netlist,
-  not yet of the ECO stage's.
+* The freeze check is a zero-delay simulation of the signed-off netlist: it shows which
+  edge freezes each flop and SRAM enable, not the timing, which the broadcast and pause
+  timing check judges.

@@ -29,6 +29,10 @@ final, 178d247         final       74,488    +20.7       0           +9.5 FF   0
 global route, 7c70251  groute      74,953    +10.5       0           +14.6 FF  0      not run
 final, 7c70251         final       74,953    +18.9       0           +6.0 FF   0      0 (router)   11,291
 sign-off, 7c70251      sign-off    74,953    +10.4       0           +6.0 FF          clean        11,291
+clock tree, 7f4fbd7    cts         74,002    +6.1        0           +14.8 FF         not run      11,193
+global route, 7f4fbd7  groute      74,380    +10.3       0           +14.8 FF  0      not run      11,233
+final, 7f4fbd7         final       74,380    +14.8       0           +2.2 FF   0      0 (router)   11,233
+sign-off, 7f4fbd7      sign-off    74,380    +7.2        0           +2.2 FF          clean        11,233
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
@@ -42,12 +46,13 @@ table.
 Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
 ``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``, ``clock_tree_and_global_route.rst``, ``clock_tree_balance.rst``,
 ``rtl_freeze.rst`` (the freeze rows), ``first_full_signoff.rst``, ``clock_tree_delay_chain.rst``,
-``closure_routed_runs.rst`` (the d72d610, 178d247 and 7c70251 rows; 7c70251 is the recorded
-clean-checkout run, SIGNOFF PASS),
+``closure_routed_runs.rst`` (the d72d610, 178d247, 7c70251 and 7f4fbd7 rows; 7c70251 passed
+sign-off with one own check failing, and 7f4fbd7 is the recorded clean-checkout run, SIGNOFF
+PASS with every own check passing),
 ``closure_stage_fixes.rst`` (the e55922b rows, from the main build; the clock tree row is
 after the functional repair, with 73,902 cells after the shift-mode repair),
 ``broadcast_pause_timing.rst`` (the own timing check of the tone broadcast and pause
-pipeline on the routed database of the previous flow).
+pipeline on the signed-off database of 7f4fbd7).
 The randomized pause regression and the freeze latency on the routed netlist have a
 record of their own, ``pause_regression.rst``.
 
