@@ -281,6 +281,14 @@ the output of ``delaybuf_63_clk``, the same trunk net to which the alignment mov
 macro spurs after balancing (fanout 6 to 10). The tree stage's estimate of the branch's
 first balance buffer input went from 247.3 to 266.5 ps at SS, and the routed arrival of
 ``u_detector.res_data[8]_reg`` from 351.4 to 382.7 ps. The balance was set before the
-macros moved, so nothing took that back. The fix in view is to balance again after the
-alignment, or to give the macros a trunk buffer of their own so that their spurs load no
-register branch; neither has run.
+macros moved, so nothing took that back.
+
+One trial of a fix, the tree stage alone on run 4's placed database (four threads,
+outside the flow, not committed): a second pass of late-branch advance and balancing after
+the alignment. It advanced 16 more branches and added 97 balance buffers (352 in all),
+raised the balance target from 372.9 to 381.2 ps at SS, and brought the estimate of
+``u_detector.res_data[8]_reg`` from 38.4 ps after the registers' mean at SS to 5.5 ps
+after it. It cost setup: +0.5 ps at SS after the stage's repair, against +6.1 ps, and
+the profile memory's clock moved to 7.3 ps after the mean at FF. It has not been routed.
+A trunk buffer of the macros' own, so that their spurs load no register branch, has not
+been tried.

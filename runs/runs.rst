@@ -46,6 +46,7 @@ table.
 Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
 ``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``, ``clock_tree_and_global_route.rst``, ``clock_tree_balance.rst``,
 ``rtl_freeze.rst`` (the freeze rows), ``first_full_signoff.rst``, ``clock_tree_delay_chain.rst``,
+``release_1.0.rst`` (release 1.0, commit 582f18b, on the build of the 7f4fbd7 run),
 ``closure_routed_runs.rst`` (the d72d610, 178d247, 7c70251 and 7f4fbd7 rows; 7c70251 passed
 sign-off with one own check failing, and 7f4fbd7 is the recorded clean-checkout run, SIGNOFF
 PASS with every own check passing),

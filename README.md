@@ -13,10 +13,11 @@ signed delay in 1/64 sample with its amplitude.
 `HOME=/tmp/cleanhome make signoff THREADS=8` of commit 7f4fbd7 (`signoff run ... --record`,
 27 checks passed, none pending; `runs/signoff.csv` recorded from it; own checks by
 `make -k checks` in the same command; `runs/closure_routed_runs.rst`, run 4). The picture
-is that run's signed-off database (`make picture`). Release 1.0 is made from the commit that brought these
-figures into the documents, by `signoff run signoff/ranging_estimator.toml --release` in a
-clean checkout on the build of that run; its record, `runs/release_1.0.rst`, lands after
-it. The RTL is frozen
+is that run's signed-off database (`make picture`). **Release 1.0 is commit 582f18b** (tag `release-1.0`): in a
+clean checkout of it on the build of that run, `make signoff` rebuilt nothing and gave
+SIGNOFF PASS with every own check passing, and `signoff run ... --release` gave SIGNOFF PASS
+(29 checks passed; `runs/release_1.0.rst`). Later commits change only records, the
+README and the list of view contents in the integration notes. The RTL is frozen
 at commit 526fcb7 (`runs/rtl_freeze.rst`). The outline is a 220.752 x 147.420 um core in a
 225.936 x 150.660 um die (34,040 um2, 1.4996:1), from 9,382.4 um2 of synthesized cells and
 8,788.0 um2 of macros at 56% utilization.
@@ -63,6 +64,7 @@ Closed:
   (SRAM clock pins -43.7 to -19.8 ps at SS and -27.7 to -3.4 ps at FF from the register
   mean, limits -60 and +30), broadcast and pause timing 13/13 and hand-off views. The block
   is one flat level, so flat timing across a hierarchy has nothing to judge.
+- Release 1.0 (commit 582f18b): `signoff run --release` passes (`runs/release_1.0.rst`).
 - Hand-off views, integration notes (`doc/integration.rst`), the randomized pause record
   (`runs/pause_regression.rst`) and the broadcast and pause timing record
   (`runs/broadcast_pause_timing.rst`), all from the signed-off database.
@@ -72,8 +74,9 @@ Open and weak:
   their mean at SS against sign-off's 44.6 ps, and functional hold has +2.2 ps at FF. The
   first comes from the SRAM clock alignment, which moved four macro spurs onto the trunk
   net that also feeds the detector's result registers after balancing, 19 ps later at SS
-  (`runs/closure_routed_runs.rst`, run 4). Balancing again after the alignment, or a trunk
-  buffer of the macros' own, should take it back; neither has run. A parent that sees the
+  (`runs/closure_routed_runs.rst`, run 4). A second balancing pass after the alignment took
+  it back in the tree stage's estimate but cost 5.6 ps of setup there; it has not been
+  routed, and a trunk buffer of the macros' own has not been tried. A parent that sees the
   block's hold a few ps worse in flat timing needs margin of its own.
 - The clock tree stage's two series-buffer procedures (branch balancing and the macro
   delay buffers in `flow/cts.tcl`) repeat a 6-line shape, listed by `duplicates`.
