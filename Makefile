@@ -261,3 +261,25 @@ picture: $(BUILD)/7_eco.odb
 
 timing-excerpt:
 	python3 scripts/broadcast_pause_excerpt.py --update runs/broadcast_pause_timing.rst
+
+# ECO PATHS: SOURCES
+# Release 1.2 is release 1.1 with the functional ECO 'paths'. Its RTL and testbench are
+# release 1.1's files with the patches of eco/paths applied, in a copy under build.
+ECO_PATHS := build/eco_paths
+ECO_PATCHES := $(sort $(wildcard eco/paths/*.patch))
+ECO_SOURCE_INPUTS := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.v tb/models/*.v)) \
+	eco/paths/design.json $(ECO_PATCHES)
+
+.PHONY: eco-paths-sources
+eco-paths-sources: $(ECO_PATHS)/design.json
+
+$(STAMPS)/eco_paths_sources.stamp: $(ECO_SOURCE_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_PATHS)/design.json: $(STAMPS)/eco_paths_sources.stamp
+	rm -rf $(ECO_PATHS)/rtl $(ECO_PATHS)/tb
+	mkdir -p $(ECO_PATHS)
+	cp -r rtl tb $(ECO_PATHS)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_PATHS) -p1 --no-backup-if-mismatch --forward --batch < $$patch; done
+	cp eco/paths/design.json $@

@@ -1,0 +1,135 @@
+include = "signoff/ranging_estimator.limits.toml"
+name = "ranging_estimator_paths"
+# Release 1.2: release 1.1 with the functional ECO 'paths' (eco/paths, flow/eco_paths.tcl).
+# The design is the patched copy that make writes under build/eco_paths.
+design = "build/eco_paths/design.json"
+
+[files]
+# The patched RTL resynthesized with release 1.1's synthesis script, and the ECO's database
+synth = "build/eco_paths/flow/1_synth.v"
+odb = "build/eco_paths/flow/8_eco_paths.odb"
+gds = "build/eco_paths/flow/8_eco_paths.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ranging_estimator.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ranging_estimator_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer with a mux, so the tester drives the core reset in step with clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.start_req_reg"]
+to = ["u_sequencer.u_request_sync.stage1_reg"]
+reason = "start request level from hclk into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.start_ack_reg"]
+to = ["u_register_file.u_ack_sync.stage1_reg"]
+reason = "start acknowledge level from the core back to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_synchronizer.stage2_reg"]
+to = ["u_register_file.u_core_reset_sync.stage1_reg"]
+reason = "core reset state returned to hclk for STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.cfg*"]
+to = ["u_sequencer.shadow*"]
+gated_by = ["u_sequencer.request_sync_reg"]
+reason = "configuration held still from the request to the end of the round and loaded once the synchronized request is seen"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike, so only htrans[1] tells a transfer from IDLE and BUSY"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in the scan flops at the floorplan and stitches them during placement, and functional mode holds scan_en and test_mode low"
+
+# POWER
+[power]
+workload = "test=workload,lanes=6,round_cycles=76602"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "sequencer"
+text = ["default: begin"]
+reason = "the state register has fifteen named codes and no transition leads to code 15"
+
+[[coverage.exclude]]
+module = "tone_reader"
+text = ["default: read_select"]
+reason = "the sequencer issues pass sources 0 to 5 only (four station banks, two residual banks)"
+
+# RELEASE 1.2 TARGETS (ECO 'paths')
+# The release 1.1 targets hold on the ECO's database, and a four-station round with one path
+# for each station takes at most 40,000 cycles.
+[[goal]]
+figure = "power_mw"
+max = 79.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 7.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11000
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.250
+
+# Sign-off's window for the port registers is 5% of the period (44.6 ps); 5 ps inside it.
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0396
+
+[[goal]]
+figure = "bench_single_path_round_cycles"
+max = 40000
