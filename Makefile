@@ -184,10 +184,13 @@ ci:
 # SIGN-OFF
 # Every stage from a clean checkout, the whole sign-off run and the project's own checks
 # Both parts always run, and the target fails if either fails.
-signoff: eco views
+signoff: eco views eco-paths eco-paths-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k checks || status=1; \
+	signoff run signoff/$(DESIGN)_paths.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(DESIGN)_paths.toml -D bench=release_1.1 --only design,gatesim -j $(THREADS) \
+		--out build/signoff/paths_release_1.1_bench || status=1; \
+	$(MAKE) -k checks checks-paths || status=1; \
 	exit $$status
 
 checks: check-floorplan
@@ -268,7 +271,7 @@ timing-excerpt:
 ECO_PATHS := build/eco_paths
 ECO_PATCHES := $(sort $(wildcard eco/paths/*.patch))
 ECO_SOURCE_INPUTS := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.v tb/models/*.v)) \
-	eco/paths/design.json $(ECO_PATCHES)
+	eco/paths/design.json eco/paths/release_1.1.json $(ECO_PATCHES)
 
 .PHONY: eco-paths-sources
 eco-paths-sources: $(ECO_PATHS)/design.json
@@ -282,4 +285,81 @@ $(ECO_PATHS)/design.json: $(STAMPS)/eco_paths_sources.stamp
 	cp -r rtl tb $(ECO_PATHS)/
 	for patch in $(ECO_PATCHES); do \
 		patch -d $(ECO_PATHS) -p1 --no-backup-if-mismatch --forward --batch < $$patch; done
+	cp eco/paths/release_1.1.json $(ECO_PATHS)/release_1.1.json
 	cp eco/paths/design.json $@
+
+# ECO PATHS: SYNTHESIS, PATCH AND LAYOUT
+# The patched RTL is synthesized with release 1.1's script, compared with the netlist of
+# release 1.1's signed-off database, and the difference is applied to that database.
+ECO_FLOW := $(ECO_PATHS)/flow
+ECO_BASE ?= $(BUILD)
+ECO_NEW_REGISTERS := u_register_file.cfg[460]_reg u_register_file.cfg[461]_reg \
+	u_sequencer.shadow[460]_reg u_sequencer.shadow[461]_reg
+
+.PHONY: eco-paths-synth eco-paths-patch eco-paths eco-paths-views
+eco-paths-synth: $(ECO_FLOW)/1_synth.v
+eco-paths-patch: $(ECO_FLOW)/eco_patch.json
+eco-paths: $(ECO_FLOW)/7_eco.odb
+eco-paths-views: $(ECO_FLOW)/views/$(DESIGN)_slow.lib $(ECO_FLOW)/views/$(DESIGN)_fast.lib
+
+$(ECO_FLOW)/lib: | $(LIBERTY)
+	mkdir -p $(ECO_FLOW)
+	ln -sfn ../../flow/lib $@
+
+$(STAMPS)/eco_paths_synth.stamp: $(ECO_SOURCE_INPUTS) flow/synth.tcl $(SETUP) FORCE
+	$(stamp)
+
+$(ECO_FLOW)/1_synth.v: $(STAMPS)/eco_paths_synth.stamp $(ECO_PATHS)/design.json | $(ECO_FLOW)/lib
+	$(call run,8_eco_paths_synth,env FLOW_BUILD=$(ECO_FLOW) \
+		RTL_FILES="$$(ls $(ECO_PATHS)/rtl/*.v | sort | tr '\n' ' ')" $(YOSYS) -c flow/synth.tcl)
+
+# The ECO stage writes the netlist beside its database.
+$(ECO_BASE)/7_eco.v: $(ECO_BASE)/7_eco.odb ;
+
+# Each new register holds 1 where the patched design behaves as release 1.1 (PATHS = 3).
+$(STAMPS)/eco_paths_patch.stamp: $(ECO_BASE)/7_eco.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py FORCE
+	$(stamp)
+
+$(ECO_FLOW)/eco_patch.json: $(STAMPS)/eco_paths_patch.stamp | $(ECO_FLOW)/lib
+	mkdir -p $(ECO_FLOW)/reports
+	$(call run,8_eco_paths_patch,python3 scripts/eco_patch.py --old $(ECO_BASE)/7_eco.v \
+		--new $(ECO_FLOW)/1_synth.v --liberty $(BUILD)/lib --ignore-port scan_out \
+		$(foreach register,$(ECO_NEW_REGISTERS),--reset-one '$(register)') \
+		--out $@ --report $(ECO_FLOW)/reports/eco_patch.txt)
+
+$(STAMPS)/eco_paths.stamp: $(ECO_BASE)/7_eco.odb $(ECO_FLOW)/eco_patch.json $(SDC_FILE) $(SETUP) \
+	flow/eco.tcl flow/scan.tcl flow/eco_paths.tcl flow/eco_paths_edits.tcl FORCE
+	$(stamp)
+
+$(ECO_FLOW)/7_eco.odb: $(STAMPS)/eco_paths.stamp | $(ECO_FLOW)/lib
+	$(call openroad_stage,8_eco_paths,flow/eco_paths.tcl,FLOW_BUILD=$(ECO_FLOW) \
+		ECO_START=$(ECO_BASE)/7_eco.odb)
+
+$(STAMPS)/eco_paths_views.stamp: $(ECO_FLOW)/7_eco.odb $(SDC_FILE) $(SHIFT_SDC) $(SETUP) flow/views.tcl FORCE
+	$(stamp)
+
+$(ECO_FLOW)/views/$(DESIGN)_slow.lib: $(STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
+	$(call openroad_stage,8_eco_paths_views_slow,flow/views.tcl,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=slow)
+
+$(ECO_FLOW)/views/$(DESIGN)_fast.lib: $(STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
+	$(call openroad_stage,8_eco_paths_views_fast,flow/views.tcl,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=fast)
+
+# ECO PATHS: OWN CHECKS
+# Every own check again, on the ECO's database, netlist, chain list and views
+ECO_CHECK := FLOW_BUILD=$(ECO_FLOW) FINAL_ODB=$(ECO_FLOW)/7_eco.odb FINAL_SPEF=$(ECO_FLOW)/7_eco.spef
+.PHONY: checks-paths
+checks-paths: eco-paths eco-paths-views | $(LIBERTY)
+	status=0; \
+	env $(ECO_CHECK) PLACED_ODB=$(ECO_FLOW)/7_eco.odb SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
+		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	python3 scripts/pause_freeze_check.py --netlist $(ECO_FLOW)/7_eco.v || status=1; \
+	NETLIST=$(ECO_FLOW)/1_synth.v scripts/four_state_sim.sh || status=1; \
+	SCAN_NETLIST=$(ECO_FLOW)/7_eco.v SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
+		scripts/scan_shift_sim.sh || status=1; \
+	for check in check_vt_share check_utilization check_clock_tree check_broadcast_pause_timing; do \
+		env $(ECO_CHECK) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/$$check.tcl || status=1; \
+	done; \
+	env $(ECO_CHECK) THREADS=$(THREADS) scripts/check_views.sh || status=1; \
+	TIMING_ODB=$(ECO_FLOW)/7_eco.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
+		scripts/eco_paths_timing.tcl || status=1; \
+	exit $$status

@@ -227,3 +227,106 @@ database of release 1.0. The findings and what became of them:
      - No fault: chain 7 holds the ``hclk`` flops alone, and the chains never mix the
        clocks. ``hclk`` inserts 114 ps at SS and 67 ps at FF in release 1.0.
      - Scan shift check, crossings in sign-off
+
+ECO paths review
+----------------
+
+The plan of the ECO of release 1.2 (:doc:`eco_paths`) was reviewed by a reader who had
+only the requirements, the specification and the plan, and whose task was to break it.
+The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan named no testbench or model change. With release 1.1's testbench
+       ``PATHS`` stays at 3, so the 40,000-cycle target is never measured and mutants in
+       the new logic survive.
+     - high
+     - The model takes the path count, the cases of ``tests/cases/paths`` come from their
+       generator, and ``eco/paths/tb.patch`` adds the twelfth run ``path_count``. The plan
+       lists them (Verification).
+     - ``path_count`` (``FIGURE single_path_round_cycles``), ``workload``
+       (``round_cycles`` 76,602), bench, coverage and mutants of the ECO configuration
+   * - E2
+     - A path counter in a unit the patch leaves alone might return to 0 only by wrapping
+       after path 4. With ``PATHS = 0`` the next station would start at path 2, use the
+       residual bank and never finish.
+     - medium
+     - No fault: the sequencer's ``path_index`` is the only path counter. It is cleared
+       when the cancellation ends and when the next station starts, and every other unit
+       takes the path number from it (path search's ``round`` restarts on each
+       ``path_start``). The plan says so (RTL change).
+     - ``path_count`` (``onepath4``, four stations at ``PATHS = 0``, and two-station rounds
+       at other values, bit-exact against the model)
+   * - E3
+     - The report gate enable of the detector had the least setup slack of the changed
+       cones (+53.6 ps at SS). An AND after the comparator costs 30 to 45 ps, and one
+       more gate would miss the 5 ps target.
+     - medium
+     - The patch puts the path limit on one input of the gate that already combines the
+       evaluation step and the comparator, not after the enable. Its slack is read on the
+       ECO database.
+     - ``scripts/eco_paths_timing.tcl`` (changed endpoints before and after), setup in
+       sign-off
+   * - E4
+     - A new shadow flop (x1 drive) drives XORs in the detector and the sequencer, about
+       120 um apart. Its slew could pass the Liberty limit, and the ECO stage repaired only
+       hold.
+     - medium
+     - The ECO stage runs design repair after the edits (slew, capacitance, fanout), and
+       its buffers count among the added cells.
+     - electrical in sign-off, ``frozen`` figures
+   * - E5
+     - Clearing the wires of every net on a cell beside a new one reroutes signed-off nets,
+       the tone broadcast and clock leaves among them, which the plan times only on the
+       changed cones.
+     - medium
+     - Kept, since the router needs it (release 1.1 stopped with DRT-1231 without it).
+       Every path is timed again by sign-off in both modes, and the clock tree check and
+       sign-off's clocks read the port registers and the insertion.
+     - slack, clocks in sign-off, broadcast and pause timing check, clock tree check
+   * - E6
+     - A new flop placed at the mean of its pins could stand tens of microns from its leaf
+       and scan neighbour, adding a clock stub and a long scan wire.
+     - medium
+     - A new flop starts on its scan neighbour's place, on the same leaf, and only the
+       combinational cells start at the mean of their pins. With no neighbour whose
+       successor shares the leaf, the nearest flop under the same gate is taken.
+     - ECO stage log (FLW-0507), shift hold in sign-off, scan shift check
+   * - E7
+     - The patch's proof compares data inputs, not which gate clocks a new flop. A
+       ``cfg`` bit hung on another register's gated leaf would load only with that
+       register.
+     - low
+     - No fault here: the ``cfg`` registers have no clock gate, and each new flop takes a
+       leaf under the gate or port that clocks it in the patched netlist. Sign-off's
+       equivalence compares each register's clock source.
+     - equiv in sign-off (clocks)
+   * - E8
+     - ``[frozen]`` keeping placement with only the removed cells excepted fails as soon
+       as the repair resizes or moves a release 1.1 cell.
+     - low
+     - The exceptions are the cells that the change replaces and the cells the ECO
+       stage's repair resized, each group listed with its reason.
+     - ``frozen`` in sign-off
+   * - E9
+     - With fillers in every free site, legalization with release 1.1's cells locked has
+       no room for the new cells.
+     - low
+     - The ECO stage removes the fillers before the edits and fills again after routing,
+       as in release 1.1. Fill cells are not counted as design cells.
+     - ECO stage log, ``frozen`` figures
+   * - E10
+     - At ``PATHS = 0`` results come four times as often, which release 1.1 never ran
+       against a slow sink.
+     - low
+     - No fault: the detector holds a result until the FIFO has room and stays busy, and
+       the sequencer waits for it in ``S_DETECT``.
+     - ``path_count`` (a round with random back-pressure), ``results_backpressure``

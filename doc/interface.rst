@@ -68,11 +68,16 @@ Address      Register          Access  Fields
                                        in 1/256
 0x010+4s     ``WINDOW_s``      R/W     bits 9..0: first coarse tap of station ``s``, signed,
                                        in samples
+0x020        ``PATHS``         R/W     release 1.2: bits 1..0, the number of paths searched for
+                                       each station, minus one. Unmapped in release 1.1.
 0x040+16s    ``COUPLING_s_o``  R/W     ``s != o``: bits 15..0 real, bits 31..16 imaginary part of
 +4o                                    ``c(s, o)``, signed Q1.15. The diagonal ``s = o`` is unmapped.
 ===========  ================  ======  ==========================================================
 
-Configuration registers (``MASK``, ``THRESHOLD``, ``WINDOW_s``, ``COUPLING_s_o``) reset to 0.
+Configuration registers (``MASK``, ``THRESHOLD``, ``WINDOW_s``, ``COUPLING_s_o`` and, in release
+1.2, ``PATHS``) are cleared when both resets are seen. ``PATHS`` clears to 3, which searches
+four paths as release 1.1 does, and every other register to 0. Bits 31..2 of ``PATHS`` read
+as 0.
 
 ``BUSY`` is high from an accepted ``START`` until the core has ended the round and the
 handshake has returned. While ``BUSY`` is high, a write to a configuration register or to
@@ -94,8 +99,9 @@ Bits         Field
 15..0        delay of the reported path, signed, in 1/64 sample
 39..16       magnitude of the reported path
 41..40       station
-43..42       path number of the reported path (0 to 3, in the order found)
-45..44       number of qualifying paths minus one
+43..42       path number of the reported path (0 to 3, in the order found, at most
+             ``PATHS`` in release 1.2)
+45..44       number of qualifying paths minus one (at most ``PATHS`` in release 1.2)
 63..46       bits 23..6 of the magnitude of the strongest path
 ===========  ==========================================================================
 
@@ -103,7 +109,8 @@ Round operation
 ---------------
 
 #. Software writes the configuration and then ``START``.
-#. The core takes the request, copies the configuration and raises ``est_ready``. Beats
+#. The core takes the request, copies the configuration (``PATHS`` too, in release 1.2)
+   and raises ``est_ready``. Beats
    are accepted until every station in the mask has all 249 of its beats.
 #. The core searches, and sends one result for each station in the mask.
 #. The round ends when the last result has entered the result FIFO. ``BUSY`` falls a few

@@ -89,6 +89,16 @@ Every case writes ``MASK``, ``THRESHOLD``, the four ``WINDOW_s`` and all twelve 
 registers, so its results do not depend on an earlier round. Stations outside the mask
 carry a strong single path in the beats file, which will show if the block uses them.
 
+Path count
+----------
+
+The model also implements release 1.2's ``PATHS`` register (0x020, cleared to 3): a write
+sets the number of paths searched for each station, less one, and the search and the
+detection run over that many paths. The cases of release 1.1 never write 0x020, so they
+recompute unchanged (``tests/cases/check_cases.py``). The cases of release 1.2 are in
+``tests/cases/paths`` and come from ``tests/cases/paths/gen_path_cases.py``, which writes
+them with the model (``check_cases.py tests/cases/paths`` recomputes them).
+
 Test cases
 ----------
 

@@ -24,12 +24,13 @@ A round has four phases.
    (integer delays ``window_s`` to ``window_s + 31`` samples) in the profile memory.
 #. Leakage cancellation. From each station's profile the canceller subtracts the profiles
    of the other stations in the mask, each scaled by a complex coupling coefficient.
-#. Path search and detection. For each station, four paths are found one after another.
-   For each path the strongest tap of the station's profile is refined by fine passes to a
-   delay in 1/64 sample. The path's response is then subtracted from the profile, which
-   gives the next tap, and from the tones, which gives the residual that the next path is
-   searched in. The detector then reports the earliest of the four paths whose magnitude
-   is at least a programmable fraction of the strongest.
+#. Path search and detection. For each station, paths are found one after another: four
+   in release 1.1, and ``PATHS + 1`` in release 1.2 (see Path count). For each path the
+   strongest tap of the station's profile is refined by fine passes to a delay in 1/64
+   sample. The path's response is then subtracted from the profile, which gives the next
+   tap, and from the tones, which gives the residual that the next path is searched in.
+   The detector then reports the earliest of the paths found whose magnitude is at least a
+   programmable fraction of the strongest.
 
 Stations are processed in increasing index order. Stations outside the mask are skipped
 in every phase.
@@ -173,10 +174,21 @@ path 4, later rounds          residual bank 0
 Detection
 ~~~~~~~~~
 
-With ``M = max(mag(A_j))`` over the four paths and ``f`` the station's 8-bit threshold, path
+With ``M = max(mag(A_j))`` over the paths found and ``f`` the station's 8-bit threshold, path
 ``j`` qualifies when ``mag(A_j) * 256 >= f * M``. The reported path is the qualifying one with
 the smallest delay (signed 16-bit compare), the lowest ``j`` on a tie. The result word is
 given in :doc:`interface`.
+
+Path count
+~~~~~~~~~~
+
+Release 1.1 searches four paths for every station. Release 1.2 adds the ``PATHS`` register
+(see :doc:`interface`), and each station's search ends after path ``P + 1``, where ``P`` is
+the value of ``PATHS`` copied at the start of the round. The profile update and the
+residual of the last path are not made, and the detection above runs over paths 1 to
+``P + 1``. The reported path number therefore lies in 0 to ``P`` and the count of
+qualifying paths is at most ``P + 1``. ``P = 3`` is the reset value, and with it a round is
+the same as in release 1.1, cycle for cycle at every port.
 
 Round length
 ------------
@@ -191,6 +203,19 @@ and 110 for each path's scan and update, which gives about 51,800 cycles against
 The figure is counted from the first accepted beat to the last result transfer, with the
 source at full rate and the sink always ready. The workload run of the testbench prints
 it as ``FIGURE round_cycles N``.
+
+At the six lanes that are built, a station takes six coarse passes and each path three
+fine rounds (spacings 11, 2 and 1). The four-station round with four paths then counts 996
+beats, 24 coarse passes, the cancellation and 48 fine passes, about 76,800 cycles by the
+counts above against 85,333 allowed, and the testbench measures 76,602.
+
+In release 1.2 a round with one path for each station (``PATHS = 0``) has 12 fine passes
+and 4 tap scans and no profile update:
+
+``996 + 24 * 1,020 + 600 + 12 * 1,020 + 4 * 110 = 38,756``
+
+so about 38,800 cycles for four stations, and it must stay under 40,000. The ``path_count``
+run of the testbench prints it as ``FIGURE single_path_round_cycles N``.
 
 Units
 -----

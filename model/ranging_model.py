@@ -8,6 +8,7 @@ BEATS = 249
 STATIONS = 4
 TAPS = 32
 PATHS = 4
+PATHS_RESET = 3
 DEFAULT_LANES = 6
 MIN_LANES = 6
 MAX_LANES = 10
@@ -129,6 +130,7 @@ class Config:
         self.thresholds = [0] * STATIONS
         self.windows = [0] * STATIONS
         self.coupling = [[(0, 0)] * STATIONS for _ in range(STATIONS)]
+        self.paths = PATHS_RESET
 
     def stations(self):
         return [s for s in range(STATIONS) if self.mask >> s & 1]
@@ -140,6 +142,7 @@ class RegisterFile:
         self.threshold = 0
         self.window = [0] * STATIONS
         self.coupling = [[0] * STATIONS for _ in range(STATIONS)]
+        self.paths = PATHS_RESET
 
     # Returns False for a write that the bus would answer with ERROR.
     def write(self, address, data):
@@ -154,6 +157,8 @@ class RegisterFile:
             self.threshold = data
         elif 0x010 <= address < 0x020:
             self.window[(address - 0x010) >> 2] = data & 0x3FF
+        elif address == 0x020:
+            self.paths = data & 3
         elif 0x040 <= address < 0x080:
             station = (address - 0x040) >> 4
             other = ((address - 0x040) >> 2) & 3
@@ -166,6 +171,7 @@ class RegisterFile:
         config.mask = self.mask
         config.thresholds = [(self.threshold >> (8 * s)) & 0xFF for s in range(STATIONS)]
         config.windows = [signed(w, 10) for w in self.window]
+        config.paths = self.paths
         for s in range(STATIONS):
             for o in range(STATIONS):
                 word = self.coupling[s][o]
@@ -322,10 +328,10 @@ def scale_amplitude(amplitude, counters):
     return tuple(scaled)
 
 
-def search_paths(tones, profile, window, lanes, counters):
+def search_paths(tones, profile, window, lanes, counters, count=PATHS):
     paths = []
     residual = tones
-    for number in range(PATHS):
+    for number in range(count):
         tap = strongest(profile)
         rounds = fine_rounds(residual, wrap16(64 * (window + tap)), lanes)
         last = rounds[-1]
@@ -335,7 +341,7 @@ def search_paths(tones, profile, window, lanes, counters):
                 'delay': delay, 'amplitude': amplitude, 'magnitude': magnitude(amplitude),
                 'scaled': None}
         paths.append(path)
-        if number == PATHS - 1:
+        if number == count - 1:
             break
         profile = update_profile(profile, window, delay, amplitude, counters)
         path['scaled'] = scale_amplitude(amplitude, counters)
@@ -365,9 +371,11 @@ def run_round(config, station_tones, lanes=DEFAULT_LANES):
     stations = config.stations()
     coarse = {s: coarse_search(station_tones[s], config.windows[s], lanes) for s in stations}
     cancelled = cancel_leakage(coarse, config, counters)
-    trace = {'lanes': lanes, 'stations': {}, 'counters': counters, 'results': []}
+    trace = {'lanes': lanes, 'paths': config.paths + 1, 'stations': {}, 'counters': counters,
+             'results': []}
     for s in stations:
-        paths = search_paths(station_tones[s], cancelled[s], config.windows[s], lanes, counters)
+        paths = search_paths(station_tones[s], cancelled[s], config.windows[s], lanes, counters,
+                             config.paths + 1)
         detection = detect(s, paths, config.thresholds[s])
         trace['stations'][s] = {'window': config.windows[s], 'threshold': config.thresholds[s],
                                 'coarse': coarse[s], 'cancelled': cancelled[s],
@@ -456,7 +464,7 @@ def pair_text(pair):
 
 def print_trace(trace, out=sys.stdout):
     write = out.write
-    write('lanes %d\n' % trace['lanes'])
+    write('lanes %d paths %d\n' % (trace['lanes'], trace['paths']))
     for s, station in trace['stations'].items():
         write('station %d window %d threshold %d\n' % (s, station['window'], station['threshold']))
         for t in range(TAPS):

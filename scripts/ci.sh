@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Continuous integration: sign-off of the sources with coverage, flow through global placement,
-# early sign-off on the placed database and the floorplan and scan target check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,10 +32,18 @@ step tools scripts/install_tools.sh
 
 # MODEL AND CASES
 step cases python3 tests/cases/check_cases.py
+step cases_paths python3 tests/cases/check_cases.py tests/cases/paths
 
 # SIGN-OFF OF THE SOURCES
 step signoff_sources signoff run signoff/ranging_estimator.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
+
+# SIGN-OFF OF THE SOURCES OF RELEASE 1.2
+# The patched copy of the ECO paths. Its coverage and mutants run in make signoff, with the
+# whole sign-off of the ECO.
+step paths_sources make eco-paths-sources
+step signoff_paths_sources signoff run signoff/ranging_estimator_paths.toml -j "$threads" \
+  --only lock,design,bench --out build/signoff/ci_paths_sources
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make THREADS="$threads" ci-place

@@ -1,8 +1,12 @@
 include = "signoff/ranging_estimator.limits.toml"
 name = "ranging_estimator_paths"
 # Release 1.2: release 1.1 with the functional ECO 'paths' (eco/paths, flow/eco_paths.tcl).
-# The design is the patched copy that make writes under build/eco_paths.
-design = "build/eco_paths/design.json"
+# The design is the patched copy that make writes under build/eco_paths. With
+# -D bench=release_1.1 the testbench is release 1.1's, unchanged, on the same RTL.
+design = "build/eco_paths/$bench.json"
+
+[vars]
+bench = "design"
 
 [files]
 # The patched RTL resynthesized with release 1.1's synthesis script, and the ECO's database
