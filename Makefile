@@ -269,6 +269,7 @@ timing-excerpt:
 # Release 1.2 is release 1.1 with the functional ECO 'paths'. Its RTL and testbench are
 # release 1.1's files with the patches of eco/paths applied, in a copy under build.
 ECO_PATHS := build/eco_paths
+ECO_STAMPS := $(ECO_PATHS)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/paths/*.patch))
 ECO_SOURCE_INPUTS := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.v tb/models/*.v)) \
 	eco/paths/design.json eco/paths/release_1.1.json $(ECO_PATCHES)
@@ -276,10 +277,10 @@ ECO_SOURCE_INPUTS := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.v tb/models/*.v
 .PHONY: eco-paths-sources
 eco-paths-sources: $(ECO_PATHS)/design.json
 
-$(STAMPS)/eco_paths_sources.stamp: $(ECO_SOURCE_INPUTS) FORCE
+$(ECO_STAMPS)/eco_paths_sources.stamp: $(ECO_SOURCE_INPUTS) FORCE
 	$(stamp)
 
-$(ECO_PATHS)/design.json: $(STAMPS)/eco_paths_sources.stamp
+$(ECO_PATHS)/design.json: $(ECO_STAMPS)/eco_paths_sources.stamp
 	rm -rf $(ECO_PATHS)/rtl $(ECO_PATHS)/tb
 	mkdir -p $(ECO_PATHS)
 	cp -r rtl tb $(ECO_PATHS)/
@@ -291,7 +292,11 @@ $(ECO_PATHS)/design.json: $(STAMPS)/eco_paths_sources.stamp
 # ECO PATHS: SYNTHESIS, PATCH AND LAYOUT
 # The patched RTL is synthesized with release 1.1's script, compared with the netlist of
 # release 1.1's signed-off database, and the difference is applied to that database.
-ECO_FLOW := $(ECO_PATHS)/flow
+ECO_FLOW ?= $(ECO_PATHS)/flow
+ECO_TARGETS := $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/eco_patch.json $(ECO_FLOW)/7_eco.odb \
+	$(ECO_FLOW)/views/$(DESIGN)_slow.lib $(ECO_FLOW)/views/$(DESIGN)_fast.lib
+$(ECO_TARGETS): LOGS := $(ECO_FLOW)/logs
+$(ECO_TARGETS): REPORTS := $(ECO_FLOW)/reports
 ECO_BASE ?= $(BUILD)
 ECO_NEW_REGISTERS := u_register_file.cfg[460]_reg u_register_file.cfg[461]_reg \
 	u_sequencer.shadow[460]_reg u_sequencer.shadow[461]_reg
@@ -306,10 +311,10 @@ $(ECO_FLOW)/lib: | $(LIBERTY)
 	mkdir -p $(ECO_FLOW)
 	ln -sfn ../../flow/lib $@
 
-$(STAMPS)/eco_paths_synth.stamp: $(ECO_SOURCE_INPUTS) flow/synth.tcl $(SETUP) FORCE
+$(ECO_STAMPS)/eco_paths_synth.stamp: $(ECO_SOURCE_INPUTS) flow/synth.tcl $(SETUP) FORCE
 	$(stamp)
 
-$(ECO_FLOW)/1_synth.v: $(STAMPS)/eco_paths_synth.stamp $(ECO_PATHS)/design.json | $(ECO_FLOW)/lib
+$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/eco_paths_synth.stamp $(ECO_PATHS)/design.json | $(ECO_FLOW)/lib
 	$(call run,8_eco_paths_synth,env FLOW_BUILD=$(ECO_FLOW) \
 		RTL_FILES="$$(ls $(ECO_PATHS)/rtl/*.v | sort | tr '\n' ' ')" $(YOSYS) -c flow/synth.tcl)
 
@@ -317,39 +322,43 @@ $(ECO_FLOW)/1_synth.v: $(STAMPS)/eco_paths_synth.stamp $(ECO_PATHS)/design.json 
 $(ECO_BASE)/7_eco.v: $(ECO_BASE)/7_eco.odb ;
 
 # Each new register holds 1 where the patched design behaves as release 1.1 (PATHS = 3).
-$(STAMPS)/eco_paths_patch.stamp: $(ECO_BASE)/7_eco.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py FORCE
+$(ECO_STAMPS)/eco_paths_patch.stamp: $(ECO_BASE)/7_eco.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py FORCE
 	$(stamp)
 
-$(ECO_FLOW)/eco_patch.json: $(STAMPS)/eco_paths_patch.stamp | $(ECO_FLOW)/lib
+$(ECO_FLOW)/eco_patch.json: $(ECO_STAMPS)/eco_paths_patch.stamp | $(ECO_FLOW)/lib
 	mkdir -p $(ECO_FLOW)/reports
 	$(call run,8_eco_paths_patch,python3 scripts/eco_patch.py --old $(ECO_BASE)/7_eco.v \
 		--new $(ECO_FLOW)/1_synth.v --liberty $(BUILD)/lib --ignore-port scan_out \
 		$(foreach register,$(ECO_NEW_REGISTERS),--reset-one '$(register)') \
 		--out $@ --report $(ECO_FLOW)/reports/eco_patch.txt)
 
-$(STAMPS)/eco_paths.stamp: $(ECO_BASE)/7_eco.odb $(ECO_FLOW)/eco_patch.json $(SDC_FILE) $(SETUP) \
+$(ECO_STAMPS)/eco_paths.stamp: $(ECO_BASE)/7_eco.odb $(ECO_FLOW)/eco_patch.json $(SDC_FILE) $(SETUP) \
 	flow/eco.tcl flow/scan.tcl flow/eco_paths.tcl flow/eco_paths_edits.tcl FORCE
 	$(stamp)
 
-$(ECO_FLOW)/7_eco.odb: $(STAMPS)/eco_paths.stamp | $(ECO_FLOW)/lib
+$(ECO_FLOW)/7_eco.odb: $(ECO_STAMPS)/eco_paths.stamp | $(ECO_FLOW)/lib
 	$(call openroad_stage,8_eco_paths,flow/eco_paths.tcl,FLOW_BUILD=$(ECO_FLOW) \
 		ECO_START=$(ECO_BASE)/7_eco.odb)
 
-$(STAMPS)/eco_paths_views.stamp: $(ECO_FLOW)/7_eco.odb $(SDC_FILE) $(SHIFT_SDC) $(SETUP) flow/views.tcl FORCE
+$(ECO_STAMPS)/eco_paths_views.stamp: $(ECO_FLOW)/7_eco.odb $(SDC_FILE) $(SHIFT_SDC) $(SETUP) flow/views.tcl FORCE
 	$(stamp)
 
-$(ECO_FLOW)/views/$(DESIGN)_slow.lib: $(STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
+$(ECO_FLOW)/views/$(DESIGN)_slow.lib: $(ECO_STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
 	$(call openroad_stage,8_eco_paths_views_slow,flow/views.tcl,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=slow)
 
-$(ECO_FLOW)/views/$(DESIGN)_fast.lib: $(STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
+$(ECO_FLOW)/views/$(DESIGN)_fast.lib: $(ECO_STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
 	$(call openroad_stage,8_eco_paths_views_fast,flow/views.tcl,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=fast)
 
 # ECO PATHS: OWN CHECKS
-# Every own check again, on the ECO's database, netlist, chain list and views
+# Every own check again, on the ECO's database, netlist, chain list and views, and the
+# [frozen] exceptions of its sign-off configuration against the patch. After a new patch,
+# write them with: python3 scripts/eco_frozen_except.py PATCH signoff/$(DESIGN)_paths.toml
 ECO_CHECK := FLOW_BUILD=$(ECO_FLOW) FINAL_ODB=$(ECO_FLOW)/7_eco.odb FINAL_SPEF=$(ECO_FLOW)/7_eco.spef
 .PHONY: checks-paths
 checks-paths: eco-paths eco-paths-views | $(LIBERTY)
 	status=0; \
+	python3 scripts/eco_frozen_except.py $(ECO_FLOW)/eco_patch.json signoff/$(DESIGN)_paths.toml \
+		--check || status=1; \
 	env $(ECO_CHECK) PLACED_ODB=$(ECO_FLOW)/7_eco.odb SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	python3 scripts/pause_freeze_check.py --netlist $(ECO_FLOW)/7_eco.v || status=1; \

@@ -414,3 +414,23 @@ the good ones (``VIEWS_DIR=build/checks/views_bad``):
 
 Run times on the routed database with four threads: 2 s for the LEF and Liberty, 35 s
 for each netlist mode, 5 s for the GDS.
+
+ECO paths
+---------
+
+Release 1.2 is release 1.1 with the ECO paths (:doc:`eco_paths`). ``make checks-paths``
+runs every check above again on the ECO's own inputs: the floorplan check on its database
+with its chain list, the pause freeze and scan shift checks on its netlist
+(``build/eco_paths/flow/7_eco.v``) and chain list, the four-state check on the
+resynthesized patched RTL, the four layout checks on its database and SPEF, and the view
+read-back on its views (``FLOW_BUILD=build/eco_paths/flow``). Two more belong to the ECO.
+
+* ``scripts/eco_patch.py`` proves the patched netlist equal to the resynthesized patched
+  RTL at every flop input, clock gate input, macro input and output port before the ECO
+  stage uses it, and stops the stage otherwise. It was seen to fail while it was written:
+  with dead cells counted wrongly, the patched netlist lost the driver of a clock gate
+  enable (``u_detector.g_path[3].u_magnitude_gate``), and the script ended with one
+  unproved endpoint and status 1.
+* ``scripts/eco_frozen_except.py --check`` compares the ``[frozen]`` exceptions of
+  ``signoff/ranging_estimator_paths.toml`` with the cells that the build's patch removes.
+  With one removed cell renamed in a copy of the patch it fails and names the file.

@@ -270,9 +270,9 @@ The findings and what became of them:
        cones (+53.6 ps at SS). An AND after the comparator costs 30 to 45 ps, and one
        more gate would miss the 5 ps target.
      - medium
-     - The patch puts the path limit on one input of the gate that already combines the
-       evaluation step and the comparator, not after the enable. Its slack is read on the
-       ECO database.
+     - The patch puts the path limit on one input of a gate ahead of the enable, on the
+       side that comes from registers, not after the comparator. Measured on the ECO
+       database with its own parasitics: +51.5 ps, 2.1 ps less than before.
      - ``scripts/eco_paths_timing.tcl`` (changed endpoints before and after), setup in
        sign-off
    * - E4
@@ -280,8 +280,11 @@ The findings and what became of them:
        120 um apart. Its slew could pass the Liberty limit, and the ECO stage repaired only
        hold.
      - medium
-     - The ECO stage runs design repair after the edits (slew, capacitance, fanout), and
-       its buffers count among the added cells.
+     - Measured: with the new cells placed beside their cones, sign-off's slew and
+       capacitance limits hold on every net without design repair. A run that forced the
+       ECO stage's design repair after the edits split a net for the flow's fanout
+       limit and broke the capacitance limit (28.8 fF against 23.0 at SS), so the stage
+       repairs design only where the start database shows a miss, as in release 1.1.
      - electrical in sign-off, ``frozen`` figures
    * - E5
      - Clearing the wires of every net on a cell beside a new one reroutes signed-off nets,

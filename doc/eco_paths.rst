@@ -24,7 +24,11 @@ The patch (``eco/paths/rtl.patch``) touches four files.
 * ``ranging_estimator``: ``cfg`` and ``shadow`` are 462 bits wide. The canceller, path search
   and ingest keep their 460-bit inputs.
 
-No port, clock, clock gate or memory changes.
+No port, clock, clock gate or memory changes. The sequencer's ``path_index`` is the only
+path counter of the design. It is cleared when the cancellation ends and when the next
+station starts, and every other unit takes the path number from it (the path search's
+``round`` restarts with each ``path_start``), so no counter relies on wrapping after
+path 4.
 
 Cones that change
 -----------------
@@ -103,7 +107,8 @@ database net carries the old read of bits 1..0 without the rest.
 Placement
 ---------
 
-A new cell starts at the mean of the pins it connects to, and the ECO stage's
+A new combinational cell starts at the mean of the pins it connects to, a new flop on the
+place of its scan neighbour (see below), and the ECO stage's
 legalization then moves only new cells, with every release 1.1 cell locked (the stage of
 release 1.1, ``flow/eco.tcl``). The detector's and sequencer's cells land beside the gates
 whose pins they drive, in the east column and the north band. The register file's cells
@@ -118,11 +123,14 @@ Scan and clock
 Each new register is an SDFHx1, like every other scan flop. It takes the clock net of the
 nearest flop under the same gate or port: the ``cfg`` bits a leaf of the ``hclk`` tree that
 clocks other ``cfg`` bits, the ``shadow`` bits a leaf below the sequencer's shadow clock gate.
-So each hangs on a leaf buffer of its own branch, and the clock tree check still sees
-seven cells from the pin to every ``clk`` register.
+So each hangs on a leaf buffer of its own branch, the ``clk`` bits seven cells from the
+pin like every other ``clk`` register, and the clock tree check and ``[frozen]``'s
+``clock_tree`` (with the four new sinks excepted) still hold.
 
-In its chain each new flop follows that neighbour, the first flop on the same leaf whose
-successor is also on the leaf, so the shift hop in and out of it sees almost no skew. The
+In its chain each new flop follows that neighbour, the nearest flop under the same gate or
+port whose successor is on the same leaf, so the shift hop in and out of it sees almost
+no skew. Where no such flop exists the nearest one under the gate is taken, and the hop
+is left to the hold repair and to sign-off's shift-mode hold. The
 ``cfg`` bits join chain 7 (``hclk``) and the ``shadow`` bits a ``clk`` chain. SE takes the
 neighbour's scan enable net. The chain list (``scan_chains.txt``) is written again with
 the new flops in place, and the scan shift check flushes every chain.
@@ -146,6 +154,17 @@ a crossing that sign-off checks as the existing qualified crossing. Hold is repa
 the ECO stage at both corners up to 6 ps, with the margin of release 1.1's ECO stage. The
 new scan hops stay within one leaf, so shift hold at FF rests on the flop's
 clock-to-output alone.
+
+Verification
+------------
+
+The model takes ``PATHS`` in place, and the testbench of release 1.2 is release 1.1's
+with a patch (*Verification*, Release 1.2). Its twelfth run, ``path_count``, checks the
+register's rules and runs eight rounds of ``tests/cases/paths`` bit-exact against the
+model, among them the four-station round with one path for each station, held to its
+recorded length. Sign-off runs the twelve runs on the patched RTL, on the resynthesized
+and on the final netlist, and with mutants, and release 1.1's eleven runs also run on the
+ECO's netlists. Every own check runs on the ECO's database (*Netlist checks*, ECO paths).
 
 Bounds
 ------

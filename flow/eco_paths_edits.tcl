@@ -61,7 +61,8 @@ foreach cell [dict get $patch cells] {
   if {[string match DFFHQN* $master_name]} { set master_name $scan_flop_cell }
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 502 "ECO paths: no master $master_name" }
-  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  # Names with brackets are kept escaped, as the flattened names of the database are
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} [dict get $cell name]]]
   lappend new_cells $inst
   dict for {pin target} [dict get $cell pins] {
     if {[dict exists $target clock] || [dict exists $target port]} {
@@ -161,11 +162,44 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# CHAIN LIST
+# The release's list of chains. A new flop joins one of the shortest chains of its clock,
+# so that the chains of one clock still differ by one flop at most.
+set chain_file [file dirname $start_db]/reports/scan_chains.txt
+set handle [open $chain_file]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set chains [dict create]
+set headers [dict create]
+set chain_of [dict create]
+foreach line $lines {
+  if {[regexp {^# chain (\d+) clock (\S+) flops} $line -> chain port]} {
+    dict set headers $chain $port
+  } elseif {[regexp {^(\d+) \d+ (\S+)$} $line -> chain name]} {
+    dict lappend chains $chain $name
+    dict set chain_of $name $chain
+  }
+}
+
+proc shortest_chain {chain} {
+  global chains headers
+  set port [dict get $headers $chain]
+  set length [llength [dict get $chains $chain]]
+  dict for {other names} $chains {
+    if {[dict get $headers $other] eq $port && [llength $names] < $length} { return 0 }
+  }
+  return 1
+}
+
 # CLOCK AND SCAN
 # A new flop takes the clock net of the nearest flop under the same gate or port, so that
-# it sits on a leaf of its own branch. In the chain it follows a flop on that leaf, and a
-# shift path within one leaf sees almost no skew.
-set insertions {}
+# it sits on a leaf of its own branch. In the chain it follows the nearest flop of one of
+# its clock's shortest chains, on the same leaf where one is, since a shift path within
+# one leaf sees almost no skew.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst] && [lsearch -exact $new_cells $inst] < 0} { lappend scan_flops $inst }
+}
 foreach item $new_flops {
   lassign $item flop target
   if {[dict exists $target clock]} {
@@ -176,63 +210,59 @@ foreach item $new_flops {
     set root_net [[$block findBTerm $root] getNet]
   }
   set here [dict get $places [$flop getName]]
-  set nearest NULL
+  set leaf NULL
   foreach inst [branch_flops $root_net] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
+    set cost [distance [pin_location [$inst findITerm CLK]] $here]
+    if {$leaf eq "NULL" || $cost < $leaf_cost} {
+      set leaf $inst
+      set leaf_cost $cost
+    }
+  }
+  if {$leaf eq "NULL"} { utl::error FLW 506 "ECO paths: no flop under $root for [$flop getName]" }
+  set leaf_net [[$leaf findITerm CLK] getNet]
+  set here [pin_location [$leaf findITerm CLK]]
+  set port [dict get $headers [dict get $chain_of [string map {\\ {}} [$leaf getName]]]]
+
+  set nearest NULL
+  foreach inst $scan_flops {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $chain_of $name]} continue
+    set chain [dict get $chain_of $name]
+    if {[dict get $headers $chain] ne $port || ![shortest_chain $chain]} continue
     set successor NULL
     foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} { set successor [$iterm getInst] }
     }
     if {$successor eq "NULL"} continue
-    set same_leaf [expr {[[$successor findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]}]
-    set cost [expr {[distance [pin_location [$inst findITerm CLK]] $here] + ($same_leaf ? 0 : 100 * $dbu)}]
+    set same_leaf [expr {[[$inst findITerm CLK] getNet] eq $leaf_net}]
+    set cost [expr {[distance [pin_location [$inst findITerm CLK]] $here] - ($same_leaf ? 100 * $dbu : 0)}]
     if {$nearest eq "NULL" || $cost < $best_cost} {
       set nearest $inst
       set next $successor
       set best_cost $cost
     }
   }
-  if {$nearest eq "NULL"} { utl::error FLW 506 "ECO paths: no scan flop under $root for [$flop getName]" }
-  [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  if {$nearest eq "NULL"} { utl::error FLW 509 "ECO paths: no chain of $port to take [$flop getName]" }
+  [$flop findITerm CLK] connect $leaf_net
   [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
   set shift_net [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$flop findITerm SI] connect $shift_net
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
-  lassign [pin_location [$nearest findITerm CLK]] x y
+  lassign $here x y
   $flop setLocation [expr {int($x)}] [expr {int($y)}]
-  lappend insertions [string map {\\ {}} [$nearest getName]] [$flop getName]
-  utl::info FLW 507 "ECO paths: [$flop getName] on [[[$nearest findITerm CLK] getNet] getName]\
-    after [$nearest getName] in its chain"
+  set after [string map {\\ {}} [$nearest getName]]
+  set chain [dict get $chain_of $after]
+  set names [dict get $chains $chain]
+  dict set chains $chain [linsert $names [expr {[lsearch -exact $names $after] + 1}] \
+    [string map {\\ {}} [$flop getName]]]
+  dict set chain_of [string map {\\ {}} [$flop getName]] $chain
+  utl::info FLW 507 "ECO paths: [$flop getName] on [$leaf_net getName] beside [$leaf getName],\
+    after [$nearest getName] in chain $chain"
 }
 
-# CHAIN LIST
-# The release's list of chains, with each new flop after the flop it follows, for the
-# scan shift check
-set chain_file [file dirname $start_db]/reports/scan_chains.txt
-set handle [open $chain_file]
-set lines [split [string trimright [read $handle] \n] \n]
-close $handle
-set chains [dict create]
-set headers {}
-foreach line $lines {
-  if {[regexp {^# chain (\d+) clock (\S+) flops} $line -> chain port]} {
-    dict set headers $chain $port
-  } elseif {[regexp {^(\d+) \d+ (\S+)$} $line -> chain name]} {
-    dict lappend chains $chain $name
-  }
-}
-foreach {after name} $insertions {
-  set found 0
-  dict for {chain names} $chains {
-    set position [lsearch -exact $names $after]
-    if {$position < 0} continue
-    dict set chains $chain [linsert $names [expr {$position + 1}] $name]
-    set found 1
-    break
-  }
-  if {!$found} { utl::error FLW 509 "ECO paths: $after is not in $chain_file" }
-}
+# The list with the new flops in place, for the scan shift check
 set handle [open $report_dir/scan_chains.txt w]
 puts $handle [lindex $lines 0]
 dict for {chain port} $headers {
@@ -249,7 +279,3 @@ close $handle
 
 utl::info FLW 508 "ECO paths: [llength $new_cells] cells added ([llength $new_flops] flops),\
   $removed removed, [llength [dict get $patch connections]] pins rewired"
-
-# The new nets carry no parasitics yet, and a new flop may drive loads across the die, so
-# the stage's design repair runs after the edits whatever the start showed.
-dict set repair design 1

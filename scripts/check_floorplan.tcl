@@ -268,10 +268,13 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed database (the ECO's) has wires, read segment by segment
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $m7_level} {
         lappend problems "[$net getName] wired on [$layer getName]"
         break

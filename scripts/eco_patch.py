@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two gate-level netlists.
-
-Compares the signed-off database's netlist with the netlist of the changed RTL, register
-by register, and writes the cells that the database lacks as a patch for the ECO script.
-"""
 import argparse
 import glob
 import hashlib
@@ -418,6 +413,7 @@ class Miter:
                 if following in ('0', '') or following.startswith('.'):
                     constant.add(words[1])
         os.remove(path)
+        os.remove(result)
         return [pairs[index][0] for index, output in enumerate(outputs) if output in constant]
 
 
@@ -1072,7 +1068,7 @@ def summary(patch):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Functional ECO patch from two gate-level netlists.')
     parser.add_argument('--old', required=True, help='netlist of the signed-off database')
     parser.add_argument('--new', required=True, help='netlist of the changed RTL')
     parser.add_argument('--liberty', required=True, help='folder of the unpacked cell Liberty')

@@ -7,12 +7,42 @@ design = "build/eco_paths/$bench.json"
 
 [vars]
 bench = "design"
+eco = "build/eco_paths/flow"
 
 [files]
 # The patched RTL resynthesized with release 1.1's synthesis script, and the ECO's database
 synth = "build/eco_paths/flow/1_synth.v"
-odb = "build/eco_paths/flow/8_eco_paths.odb"
-gds = "build/eco_paths/flow/8_eco_paths.gds"
+odb = "$eco/7_eco.odb"
+gds = "$eco/7_eco.gds"
+
+# FROZEN DESIGN
+# Release 1.1's signed-off database is the start.
+[frozen]
+start = "build/flow/7_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# EXCEPTIONS (written by scripts/eco_frozen_except.py from the patch; do not edit)
+# The gates of the old cones that the patch leaves without loads are removed, so
+# they are missing from the start placement: 37 cells, by unit:
+#   u_detector: 2
+#   u_register_file: 33
+#   u_sequencer: 2
+# The new registers are new sinks of the clock tree: u_register_file.cfg[460]_reg, u_register_file.cfg[461]_reg, u_sequencer.shadow[460]_reg, u_sequencer.shadow[461]_reg.
+except = [
+  "u_detector._1867_", "u_detector._1923_",
+  "u_register_file._2299_", "u_register_file._2300_", "u_register_file._2305_", "u_register_file._2307_",
+  "u_register_file._2308_", "u_register_file._2309_", "u_register_file._2310_", "u_register_file._2311_",
+  "u_register_file._2315_", "u_register_file._2318_", "u_register_file._2319_", "u_register_file._2320_",
+  "u_register_file._2321_", "u_register_file._2322_", "u_register_file._2323_", "u_register_file._2324_",
+  "u_register_file._2325_", "u_register_file._2480_", "u_register_file._2481_", "u_register_file._847_",
+  "u_register_file._848_", "u_register_file._850_", "u_register_file._852_", "u_register_file._853_",
+  "u_register_file._857_", "u_register_file._858_", "u_register_file._859_", "u_register_file._863_",
+  "u_register_file._864_", "u_register_file._865_", "u_register_file._867_", "u_register_file._873_",
+  "u_register_file._874_",
+  "u_sequencer._1368_", "u_sequencer._597_",
+  "u_register_file.cfg[460]_reg", "u_register_file.cfg[461]_reg", "u_sequencer.shadow[460]_reg", "u_sequencer.shadow[461]_reg",
+]
+# END OF EXCEPTIONS
+reason = "release 1.2 changes the logic of the path count only, as an ECO on release 1.1's routed database"
 
 # MODES
 [[mode]]
@@ -137,3 +167,26 @@ max = 0.0396
 [[goal]]
 figure = "bench_single_path_round_cycles"
 max = 40000
+
+# ECO SIZE
+# The targets of release 1.2, and the bounds that the ECO plan derives for the rerouted
+# nets and the resized cells (*ECO paths*, Bounds)
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
