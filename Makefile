@@ -188,9 +188,8 @@ signoff: eco views eco-paths eco-paths-views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/$(DESIGN)_paths.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/$(DESIGN)_paths.toml -D bench=release_1.1 --only design,gatesim -j $(THREADS) \
-		--out build/signoff/paths_release_1.1_bench || status=1; \
 	$(MAKE) -k checks checks-paths || status=1; \
+	$(MAKE) release-1.1-bench-on-eco || echo "listed miss: release 1.1's testbench on release 1.2 (README)"; \
 	exit $$status
 
 checks: check-floorplan
@@ -361,7 +360,8 @@ checks-paths: eco-paths eco-paths-views | $(LIBERTY)
 		--check || status=1; \
 	env $(ECO_CHECK) PLACED_ODB=$(ECO_FLOW)/7_eco.odb SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
 		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
-	python3 scripts/pause_freeze_check.py --netlist $(ECO_FLOW)/7_eco.v || status=1; \
+	python3 scripts/pause_freeze_check.py --netlist $(ECO_FLOW)/7_eco.v --bench $(ECO_PATHS)/tb \
+		--define PATHS_REGISTER --work build/checks/pause_freeze_paths || status=1; \
 	NETLIST=$(ECO_FLOW)/1_synth.v scripts/four_state_sim.sh || status=1; \
 	SCAN_NETLIST=$(ECO_FLOW)/7_eco.v SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
 		scripts/scan_shift_sim.sh || status=1; \
@@ -372,3 +372,12 @@ checks-paths: eco-paths eco-paths-views | $(LIBERTY)
 	TIMING_ODB=$(ECO_FLOW)/7_eco.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
 		scripts/eco_paths_timing.tcl || status=1; \
 	exit $$status
+
+# RELEASE 1.1'S TESTBENCH ON RELEASE 1.2
+# Release 1.1's eleven runs, unchanged, on the patched RTL and the ECO's netlists. They read
+# 0x020 back as an unmapped word (0), which release 1.2 maps to PATHS (3), so they fail on
+# that read alone: a listed miss, which make signoff reports and does not stop on.
+.PHONY: release-1.1-bench-on-eco
+release-1.1-bench-on-eco: eco-paths-sources
+	signoff run signoff/$(DESIGN)_paths.toml -D bench=release_1.1 --only design,bench,gatesim \
+		-j $(THREADS) --out build/signoff/paths_release_1.1_bench

@@ -318,7 +318,7 @@ def run(command, log_path, limit):
             return None
 
 
-def simulate(netlist, seed, work, verdict):
+def simulate(netlist, seed, work, verdict, bench_dir="tb", defines=()):
     os.makedirs(os.path.join(ROOT, work), exist_ok=True)
     if run(["scripts/cell_models.sh"], os.path.join(ROOT, work, "cell_models.log"), 300) != 0:
         verdict("cell_models", False, "scripts/cell_models.sh failed, see %s/cell_models.log" % work)
@@ -346,14 +346,15 @@ def simulate(netlist, seed, work, verdict):
     # Verilator, since Icarus can't read the bench. The netlist becomes one C++ function
     # of about 25 MB, which takes 12 minutes to compile with optimization and 2.5 without,
     # and the unoptimized model of the routed netlist still runs the test in under 5.
-    sources = ["tb/sram_access.sv", "build/checks/cells/asap7_cells.v",
+    sources = [bench_dir + "/sram_access.sv", "build/checks/cells/asap7_cells.v",
                "tb/models/cells/ICGx1_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v",
                "tb/models/fakeram7_128x64.v", work + "/physical_cells.v", netlist,
-               "tb/ahb_master.sv", "tb/beat_source.sv", "tb/result_sink.sv",
-               "tb/ranging_estimator_tb.sv", "tb/pause_freeze_dump.v"]
+               bench_dir + "/ahb_master.sv", bench_dir + "/beat_source.sv",
+               bench_dir + "/result_sink.sv", bench_dir + "/ranging_estimator_tb.sv",
+               bench_dir + "/pause_freeze_dump.v"]
     build = ["verilator", "--binary", "--timing", "--trace", "--trace-depth", "1",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-LATCH",
-             "-DSRAM_ACCESS_CHECKS", "-j", "4",
+             "-DSRAM_ACCESS_CHECKS", "-j", "4"] + ["-D" + define for define in defines] + [
              "--output-split", "20000", "--output-split-cfuncs", "2000",
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
              "--top-module", "pause_freeze_dump", "-Mdir", work + "/obj", "-o", "bench",
@@ -425,6 +426,8 @@ def phase_latencies(path, episodes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/flow/7_eco.v")
+    parser.add_argument("--bench", default="tb", help="folder of the testbench (release 1.2's patched copy)")
+    parser.add_argument("--define", action="append", default=[], help="a define of the testbench")
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--vcd", help="judge this dump instead of simulating")
     parser.add_argument("--work", default="build/checks/pause_freeze")
@@ -446,7 +449,8 @@ def main():
     if arguments.vcd:
         vcd, cycles = arguments.vcd, None
     else:
-        simulated = simulate(arguments.netlist, arguments.seed, arguments.work, verdict)
+        simulated = simulate(arguments.netlist, arguments.seed, arguments.work, verdict,
+                             arguments.bench, arguments.define)
         if simulated is None:
             finish()
         vcd, cycles = simulated
