@@ -272,7 +272,7 @@ The findings and what became of them:
      - medium
      - The patch puts the path limit on one input of a gate ahead of the enable, on the
        side that comes from registers, not after the comparator. Measured on the ECO
-       database with its own parasitics: +51.5 ps, 2.1 ps less than before.
+       database with its own parasitics: +48.8 ps, 4.8 ps less than before (run 3).
      - ``scripts/eco_paths_timing.tcl`` (changed endpoints before and after), setup in
        sign-off
    * - E4
@@ -299,10 +299,13 @@ The findings and what became of them:
      - A new flop placed at the mean of its pins could stand tens of microns from its leaf
        and scan neighbour, adding a clock stub and a long scan wire.
      - medium
-     - A new flop starts on its scan neighbour's place, on the same leaf, and only the
-       combinational cells start at the mean of their pins. With no neighbour whose
-       successor shares the leaf, the nearest flop under the same gate is taken.
-     - ECO stage log (FLW-0507), shift hold in sign-off, scan shift check
+     - A new flop starts beside the nearest flop of its own branch, on that flop's leaf,
+       and only the combinational cells start at the mean of their pins. In the chain it
+       follows the nearest flop of one of its clock's shortest chains (so that chain
+       lengths stay balanced), on the same leaf where one is; a hop to another leaf is
+       repaired for hold like any shift path.
+     - ECO stage log (FLW-0507), shift hold in sign-off, scan shift check, floorplan
+       check (chain balance)
    * - E7
      - The patch's proof compares data inputs, not which gate clocks a new flop. A
        ``cfg`` bit hung on another register's gated leaf would load only with that

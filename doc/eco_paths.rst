@@ -127,13 +127,14 @@ So each hangs on a leaf buffer of its own branch, the ``clk`` bits seven cells f
 pin like every other ``clk`` register, and the clock tree check and ``[frozen]``'s
 ``clock_tree`` (with the four new sinks excepted) still hold.
 
-In its chain each new flop follows that neighbour, the nearest flop under the same gate or
-port whose successor is on the same leaf, so the shift hop in and out of it sees almost
-no skew. Where no such flop exists the nearest one under the gate is taken, and the hop
-is left to the hold repair and to sign-off's shift-mode hold. The
-``cfg`` bits join chain 7 (``hclk``) and the ``shadow`` bits a ``clk`` chain. SE takes the
-neighbour's scan enable net. The chain list (``scan_chains.txt``) is written again with
-the new flops in place, and the scan shift check flushes every chain.
+In its chain each new flop follows the nearest flop of one of its clock's shortest chains,
+on the same leaf where one is, so that the chains of a clock still differ by one flop at
+most, as the floorplan check requires (chain 7 is the only ``hclk`` chain; ``clk`` had two
+chains one flop shorter than the other five). A hop to a flop on another leaf is left to
+the ECO stage's hold repair, which times shift paths in functional mode too, and to
+sign-off's shift-mode hold. SE takes the neighbour's scan enable net. The chain list
+(``scan_chains.txt``) is written again with the new flops in place, and the scan shift
+check flushes every chain.
 
 Timing
 ------
@@ -163,8 +164,9 @@ with a patch (*Verification*, Release 1.2). Its twelfth run, ``path_count``, che
 register's rules and runs eight rounds of ``tests/cases/paths`` bit-exact against the
 model, among them the four-station round with one path for each station, held to its
 recorded length. Sign-off runs the twelve runs on the patched RTL, on the resynthesized
-and on the final netlist, and with mutants, and release 1.1's eleven runs also run on the
-ECO's netlists. Every own check runs on the ECO's database (*Netlist checks*, ECO paths).
+and on the final netlist, and with mutants. Release 1.1's eleven runs also run on release 1.2, where
+they differ only in reading 0x020, now ``PATHS``, as an unmapped word (*Verification*,
+Release 1.2). Every own check runs on the ECO's database (*Netlist checks*, ECO paths).
 
 Bounds
 ------

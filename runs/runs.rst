@@ -39,6 +39,8 @@ clock tree, 6139bd9    cts         68,243    +14.6       0           +9.8 FF    
 global route, 6139bd9  groute      68,392    +11.5       0           +10.0 FF  0      not run
 final, 6139bd9         final       68,392    +32.5       0           +1.9 FF   0      0 (router)   10,337
 sign-off, 6139bd9      sign-off    68,394    +34.8       0           +7.2 FF          clean        10,337
+ECO paths, run 2       sign-off    68,473    +34.5       0           +7.2 FF          clean        10,344
+ECO paths, run 3       sign-off    68,472    +34.4       0           +7.2 FF          clean        10,344
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
@@ -63,6 +65,8 @@ after the functional repair, with 73,902 cells after the shift-mode repair),
 pipeline on the signed-off database of 7f4fbd7),
 ``clock_tree_redesign.rst`` (the tree of release 1.1: tree-stage trials, the 0c4395e and
 6139bd9 rows).
+``eco_paths.rst`` records the ECO of release 1.2 on the signed-off database of 6139bd9
+(run 2 failed ``electrical`` only, run 3 passed).
 The randomized pause regression and the freeze latency on the routed netlist have a
 record of their own, ``pause_regression.rst``.
 

@@ -9,21 +9,31 @@ signed delay in 1/64 sample with its amplitude.
 
 ![Routed layout](runs/route.png)
 
-**Status: SIGNOFF PASS** from one clean-checkout `HOME=/tmp/cleanhome make signoff THREADS=8`
+**Signed off: release 1.1** (commit c9c8bb8, tag `release-1.1`, `runs/release_1.1.rst`).
+**Release 1.2** is release 1.1 with the functional ECO `paths` (the `PATHS` register,
+*Specification*, Path count), made on release 1.1's signed-off database
+(`doc/eco_paths.rst`, `runs/eco_paths.rst`). The ECO's sign-off configuration
+(`signoff/ranging_estimator_paths.toml`) reached SIGNOFF PASS on a development run of
+the ECO stage of commit a9e5e2a (without its chain rule, see `runs/eco_paths.rst`, run 3),
+on the database of release 1.1's clean-checkout run, with every target of the table below
+met; the items that stay open are listed under Open and weak. Release 1.2's own clean-checkout `make signoff` and its
+`--release` runs have not been made yet, so release 1.2 is not released.
+
+Release 1.1 status: **SIGNOFF PASS** from one clean-checkout `HOME=/tmp/cleanhome make signoff THREADS=8`
 of commit 6139bd9, the first with the clock tree of release 1.1 (`signoff run ... --record`,
 28 checks passed, `lock` among them, none pending; `runs/signoff.csv` recorded from it;
 `runs/release_1.1.rst`). Its build reused the synthesis, floorplan and placement of the
 stopped run of 0c4395e, whose inputs to those stages are identical (content stamps); every
-later stage ran. Every target of release 1.1 is met in that run. **Release 1.1 is commit c9c8bb8** (tag
-`release-1.1`): in the same checkout, moved to that commit (documents and records only),
-`signoff run ... --release` gave SIGNOFF PASS (29 checks passed; `runs/release_1.1.rst`).
-Release 1.0 was commit 582f18b (tag `release-1.0`, `runs/release_1.0.rst`). Later commits change only
-records and the README. The RTL is frozen at commit
-526fcb7 (`runs/rtl_freeze.rst`). The outline is a 220.752 x 147.420 um core in a
+later stage ran. Every target of release 1.1 is met in that run. In the same checkout,
+moved to commit c9c8bb8 (documents and records only), `signoff run ... --release` gave
+SIGNOFF PASS (29 checks passed; `runs/release_1.1.rst`). Release 1.0 was commit 582f18b
+(tag `release-1.0`, `runs/release_1.0.rst`). The RTL of release 1.1 is frozen at commit
+526fcb7 (`runs/rtl_freeze.rst`) and locked; release 1.2 changes it only by
+`eco/paths/rtl.patch`. The outline is a 220.752 x 147.420 um core in a
 225.936 x 150.660 um die (34,040 um2, 1.4996:1), from 9,382.4 um2 of synthesized cells and
 8,788.0 um2 of macros at 56% utilization.
 
-Every figure below comes from that run unless the row names another. Timing through the
+Every figure of the next table comes from release 1.1's run unless the row names another. Timing through the
 SRAM macros rests on typical-only views, so those paths are estimates, and so are the
 macros' power and the static drop that follows from it.
 
@@ -46,6 +56,27 @@ macros' power and the static drop that follows from it.
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SDC, SPEF | all written from the signed-off database and read back by the tools (4 of 4 readers pass) | `make views`, `make check-views`, doc/integration.rst |
 
 ## What is closed and what is open
+
+Release 1.2 targets (ECO `paths`), measured on the ECO's database of the development run of
+run 3 (`runs/eco_paths.rst`; sign-off with `--record`, whose figures stand in `runs/signoff.csv`),
+not yet on a clean-checkout run:
+
+| Item | Release 1.1 | Release 1.2 target | Development run | Judged by |
+|---|---|---|---|---|
+| Sign-off, same locked limits | SIGNOFF PASS | SIGNOFF PASS, `frozen`, `equiv`, `rtl` proved | SIGNOFF PASS, 29 checks (`frozen`, `equiv` and `rtl` among them, no undecided point) | `signoff run signoff/ranging_estimator_paths.toml` |
+| Ports, pin shapes and order, outline | | unchanged | unchanged, with placement and clock tree (only the removed cells and the four new sinks excepted) | `frozen` |
+| Cells added / removed | | at most 300 / 100 | 115 (113 of the patch, 2 hold buffers) / 37 | `frozen` figures, goals |
+| Release 1.1 cells moved | | at most 200, aiming at none | 0 | `frozen` figures, goal |
+| Cells resized / nets rerouted | | plan bounds 50 / 1,500 | 0 / 860 | `frozen` figures, goals |
+| Functional setup at SS | +34.8 ps | at least +5 ps | +34.4 ps | goal |
+| Hold at FF, both modes | +7.2 ps | at least +5 ps | +7.2 ps | goals |
+| `clk` port registers against their mean | 26.8 ps | at most 39.6 ps | 26.8 ps | goal `port_skew_ns` |
+| `clk` insertion at SS, register mean | 227.9 ps | at most 250 ps | 228.0 ps | goal `clock_latency_ns`, clock tree check |
+| Total / clock power on the workload | 75.2 / 3.8 mW | at most 79.0 / 7.5 mW | 75.2 / 3.8 mW | goals |
+| Standard-cell area | 10,337 um2 | at most 11,000 um2 | 10,344 um2 | goal |
+| Four-station round, `PATHS = 3` | 76,602 cycles | unchanged | 76,602 | `workload` run, goal |
+| Four-station round, `PATHS = 0` | | at most 40,000 cycles | 38,148 | `path_count` run, goal |
+
 
 Release 1.1 targets, measured on the signed-off database of the 6139bd9 run against release
 1.0's run 4 (`runs/release_1.1.rst`):
@@ -85,7 +116,34 @@ Closed:
 - Release 1.1 (commit c9c8bb8) and release 1.0 (commit 582f18b): `signoff run --release`
   passes for each (`runs/release_1.1.rst`, `runs/release_1.0.rst`).
 
+- Release 1.2 development (ECO `paths`): the plan with its review (E1 to E10 in
+  `doc/design_review.rst`), the RTL and testbench patches, the model and cases, the patch
+  derived and proved by `scripts/eco_patch.py`, the ECO stage on release 1.1's database and
+  its sign-off configuration with `[frozen]` and the release 1.2 goals: SIGNOFF PASS (29
+  checks) on development run 3, with gate simulation 24 of 24, coverage 100%, mutants 28 of
+  30 and 20 of 20. Own checks on run 3's database: four-state, scan shift through all eight
+  chains, SLVT share, utilization, clock tree, broadcast and pause timing and the view
+  read-back pass, and the pause freeze check with release 1.2's testbench (`runs/eco_paths.rst`).
+
 Open and weak:
+- Run 3's database fails one own check: the floorplan check's chain balance (both shadow
+  bits joined one `clk` chain, lengths 1441 to 1444). Commit 1ee18fb puts each new flop in
+  one of its clock's shortest chains; its ECO run (run 4) had not finished its sign-off
+  when this was written.
+- Release 1.2 is not released: its clean-checkout `make signoff` (which rebuilds release
+  1.1 from its locked files, signs it off, applies the ECO and signs that off) and the
+  `--release` runs of both configurations have not been made. `runs/signoff.csv` holds the
+  ECO configuration's figures of the development run until then.
+- Release 1.1's testbench, unchanged, does not pass on release 1.2: its register read-back
+  expects 0x020 to read 0 as an unmapped word, and release 1.2 maps `PATHS` there (reset
+  value 3). On the patched RTL its 47 errors over the eleven runs are all that read; every
+  result and the round length agree (`make release-1.1-bench-on-eco`, `doc/verification.rst`).
+  The target contradicts the register map of the change itself, so it stays a listed miss.
+- Surviving mutant 11 of the ECO configuration (`detector.v`, the hold leg of the
+  threshold capture): the threshold is reloaded on the last path before it is read, so no
+  test can tell (`doc/verification.rst`).
+- The register file's part of the patch costs 93 of the 113 cells, since synthesis
+  restructured its read multiplexer and no database net carries the old read alone.
 - Four banks' clocks lead by 29 to 30 ps at FF in the tree stage, against the 30 ps aimed at
   (`doc/floorplan.rst`, Macros); the ECO stage repaired the last hold misses (7 cells).
 - Small repeats that `duplicates` still lists: the phase generators of the lane and the
@@ -111,15 +169,18 @@ the project needs. The ASAP7 platform is read where it lies in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model cases, sign-off of the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through placement, early sign-off on the placed database and the floorplan and scan target check |
+| `make ci` | the test command: model cases of both releases, sign-off of the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), `lock`, `design` and `bench` of the ECO configuration, the flow through placement, early sign-off on the placed database and the floorplan and scan target check. Coverage and mutants of the ECO configuration run in `make signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views` | one flow stage each, into `build/flow/`; a stage reruns when the content of its inputs changes |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run and every own check (`make checks`) |
+| `make signoff` | every stage from a clean checkout: release 1.1's database and its sign-off, then the ECO `paths`, its views and its sign-off, release 1.1's testbench on the ECO's netlists, and every own check on both databases (`make checks checks-paths`) |
 | `signoff run signoff/ranging_estimator.toml --release --out build/signoff/release -j 8` | the release bars, after `make signoff` |
 | `make coverage` | the sign-off coverage check alone, into `build/signoff/coverage/` |
 | `make check-views` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout and holds it to the ECO database |
 | `make picture` | the layout picture of the ECO stage's database (`scripts/layout_picture.tcl`), copied to `runs/route.png` |
 | `make pin-table`, `make timing-excerpt` | regenerate the pin and supply tables of the integration notes and the excerpt of `runs/broadcast_pause_timing.rst` |
-| `python3 tests/cases/check_cases.py` | recomputes every committed case with the model |
+| `python3 tests/cases/check_cases.py` | recomputes every committed case with the model (`tests/cases/paths` as its argument for release 1.2's) |
+| `make eco-paths-sources`, `eco-paths-synth`, `eco-paths-patch`, `eco-paths`, `eco-paths-views` | release 1.2: the patched copy under `build/eco_paths`, its synthesis, the patch on release 1.1's database (`build/flow/7_eco.odb`, or `ECO_BASE=`), the ECO stage and the views, into `build/eco_paths/flow/` |
+| `make checks-paths` | every own check on the ECO's database, netlist and views |
+| `make release-1.1-bench-on-eco` | release 1.1's testbench, unchanged, on the patched RTL and the ECO's netlists (a listed miss, see below) |
 
 `build/` is meant to be a link to a folder outside the checkout. The flow stages are
 synthesis, floorplan with the power grid and scan swap, placement with scan stitching,
@@ -136,7 +197,8 @@ without driving cells, netlist, SDC of both modes and SPEF) are written from it 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, design review, verification, constraints, own checks |
-| `rtl/` | the design, one module per file |
+| `rtl/` | the design of release 1.1, one module per file |
+| `eco/paths/` | release 1.2: the RTL and testbench patches and the design descriptions of the patched copy |
 | `tb/` | top-level testbench, SRAM models, unit testbenches |
 | `model/`, `tests/cases/` | reference model, table generator, case generator and cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
