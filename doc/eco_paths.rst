@@ -132,7 +132,8 @@ on the same leaf where one is, so that the chains of a clock still differ by one
 most, as the floorplan check requires (chain 7 is the only ``hclk`` chain; ``clk`` had two
 chains one flop shorter than the other five). A hop to a flop on another leaf is left to
 the ECO stage's hold repair, which times shift paths in functional mode too, and to
-sign-off's shift-mode hold. SE takes the neighbour's scan enable net. The chain list
+sign-off's shift-mode hold. SE takes the scan enable net of the flop beside it, not the
+chain neighbour's, whose branch of the scan enable tree may lie far away. The chain list
 (``scan_chains.txt``) is written again with the new flops in place, and the scan shift
 check flushes every chain.
 

@@ -245,7 +245,9 @@ foreach item $new_flops {
   }
   if {$nearest eq "NULL"} { utl::error FLW 509 "ECO paths: no chain of $port to take [$flop getName]" }
   [$flop findITerm CLK] connect $leaf_net
-  [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
+  # The scan enable comes from the flop beside it: the chain neighbour's may be a branch of
+  # the scan enable tree far away, whose slew the extra wire breaks.
+  [$flop findITerm SE] connect [[$leaf findITerm SE] getNet]
   set shift_net [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$flop findITerm SI] connect $shift_net

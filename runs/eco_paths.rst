@@ -142,9 +142,22 @@ run 3         no forced design repair                       SIGNOFF PASS, 29 che
                                                             check failed ``chain_balance``: both shadow
                                                             bits had joined chain 5 (clk chains 1441 to
                                                             1444)
-run 4         each new flop joins one of its clock's        routing had not ended when this record was
-              shortest chains, beside its leaf (commit      written: the new flops joined chains 7, 7, 3
-              1ee18fb)                                      and 0 (the ``clk`` chains of 1441 flops)
+run 4         each new flop joins one of its clock's        routed clean (56 min, beside other jobs), five
+              shortest chains, beside its leaf (commit      hold buffers for the hops between leaves. The
+              1ee18fb): chains 7, 7, 3 and 0                floorplan check passes 16 of 16 (every ``clk``
+                                                            chain 1442 flops), and so does every other own
+                                                            check, the frozen exceptions too. Sign-off
+                                                            fails ``electrical``: ``shadow[461]`` took the
+                                                            SE net of its chain neighbour, a lane flop,
+                                                            and the longer branch of the scan enable tree
+                                                            left 18 SE pins at up to 0.377 ns of slew at SS
+                                                            (limit 0.32). Every other check that had ended
+                                                            when this was written passed (``frozen``,
+                                                            ``equiv``, ``rtl``, ``slack``, ``clocks``,
+                                                            ``drc``, ``lvs``, ``ir`` and ``bench`` among
+                                                            them). The edits now take SE
+                                                            from the flop beside the new one; that flow has
+                                                            not been run
 ============  ============================================  ===============================================
 
 While the stages of release 1.1 were being made current in the working build, synthesis,
@@ -211,6 +224,7 @@ registers, whose load is qualified by the synchronized request.
 Not run
 -------
 
+* An ECO run of the flow with the scan enable taken beside the new flop (after run 4).
 * The clean-checkout ``make signoff`` of release 1.2 and the ``--release`` runs.
 * ``make signoff`` as a whole: the stages were run by make target or by their commands
   one at a time, with the ECO's build folder moved between runs.

@@ -41,6 +41,7 @@ final, 6139bd9         final       68,392    +32.5       0           +1.9 FF   0
 sign-off, 6139bd9      sign-off    68,394    +34.8       0           +7.2 FF          clean        10,337
 ECO paths, run 2       sign-off    68,473    +34.5       0           +7.2 FF          clean        10,344
 ECO paths, run 3       sign-off    68,472    +34.4       0           +7.2 FF          clean        10,344
+ECO paths, run 4       eco         68,475                                                 0 (router)
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
@@ -66,7 +67,8 @@ pipeline on the signed-off database of 7f4fbd7),
 ``clock_tree_redesign.rst`` (the tree of release 1.1: tree-stage trials, the 0c4395e and
 6139bd9 rows).
 ``eco_paths.rst`` records the ECO of release 1.2 on the signed-off database of 6139bd9
-(run 2 failed ``electrical`` only, run 3 passed).
+(run 2 failed ``electrical`` only, run 3 passed, run 4 failed ``electrical`` on the scan
+enable of one new flop).
 The randomized pause regression and the freeze latency on the routed netlist have a
 record of their own, ``pause_regression.rst``.
 

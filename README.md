@@ -127,9 +127,12 @@ Closed:
 
 Open and weak:
 - Run 3's database fails one own check: the floorplan check's chain balance (both shadow
-  bits joined one `clk` chain, lengths 1441 to 1444). Commit 1ee18fb puts each new flop in
-  one of its clock's shortest chains; its ECO run (run 4) had not finished its sign-off
-  when this was written.
+  bits joined one `clk` chain, lengths 1441 to 1444). Run 4 (commit 1ee18fb, each new flop
+  in one of its clock's shortest chains) passes it, but fails sign-off's `electrical`: one
+  new flop took the scan enable net of a distant chain neighbour (18 SE pins at up to
+  0.377 ns of slew at SS, limit 0.32). The edits now take the scan enable from the flop
+  beside the new one; that flow has not been run yet, so the committed ECO flow has no
+  passing run of its own.
 - Release 1.2 is not released: its clean-checkout `make signoff` (which rebuilds release
   1.1 from its locked files, signs it off, applies the ECO and signs that off) and the
   `--release` runs of both configurations have not been made. `runs/signoff.csv` holds the
