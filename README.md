@@ -128,7 +128,7 @@ Closed:
 Open and weak:
 - Run 3's database fails one own check: the floorplan check's chain balance (both shadow
   bits joined one `clk` chain, lengths 1441 to 1444). Run 4 (commit 1ee18fb, each new flop
-  in one of its clock's shortest chains) passes it, but fails sign-off's `electrical`: one
+  in one of its clock's shortest chains) passes it, but fails sign-off's `electrical` (its other 28 checks pass): one
   new flop took the scan enable net of a distant chain neighbour (18 SE pins at up to
   0.377 ns of slew at SS, limit 0.32). The edits now take the scan enable from the flop
   beside the new one; that flow has not been run yet, so the committed ECO flow has no
