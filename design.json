@@ -61,10 +61,12 @@
     ],
     "inc": [],
     "defines": [
-      "SRAM_ACCESS_CHECKS"
+      "SRAM_ACCESS_CHECKS",
+      "PATHS_REGISTER"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases/paths"
     ],
     "seconds": 30,
     "plusargs": [
@@ -78,7 +80,8 @@
       "+test=ahb +lanes=6",
       "+test=extremes +seed=53 +lanes=6",
       "+test=paths +seed=67 +lanes=6",
-      "+test=core_reset_pause +seed=71 +lanes=6"
+      "+test=core_reset_pause +seed=71 +lanes=6",
+      "+test=path_count +seed=83 +lanes=6 +single_path_round_cycles=38148"
     ]
   },
   "spec": "doc/specification.rst",

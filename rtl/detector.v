@@ -4,7 +4,7 @@ module detector (
   input  wire         rst_n,
   input  wire         run,
   input  wire         scan_en,
-  input  wire [459:0] shadow,
+  input  wire [461:0] shadow,
 
   // PATHS
   input  wire         path_done,
@@ -75,12 +75,14 @@ module detector (
 
   // EVALUATION
   // Steps 0 to 7 form f * M bit-serially, MSB first. Steps 8 to 11 test paths 0 to 3 in
-  // order, so that a later path needs a strictly smaller delay to be reported.
+  // order, so that a later path needs a strictly smaller delay to be reported. Paths
+  // after the last one searched do not qualify.
+  wire [1:0]  last_path       = shadow[461:460];
   wire        multiply_step   = evaluate & ~evaluate_step[3];
   wire [1:0]  test_number     = evaluate_step[1:0];
   wire [23:0] test_magnitude  = magnitudes[24 * test_number +: 24];
   wire [15:0] test_delay      = delays[16 * test_number +: 16];
-  wire        test_qualifies  = {test_magnitude, 8'd0} >= threshold_level;
+  wire        test_qualifies  = ({test_magnitude, 8'd0} >= threshold_level) & (test_number <= last_path);
   wire        test_earlier    = {~test_delay[15], test_delay[14:0]} < {~reported_delay[15], reported_delay[14:0]};
   wire        test_reported   = evaluate & evaluate_step[3] & test_qualifies & (~found | test_earlier);
   wire [7:0]  station_threshold = shadow[4 + 8 * path_station +: 8];
@@ -149,7 +151,7 @@ module detector (
     abs_q            <= abs_q_next;
     three_i          <= three_i_next[24:3];
     three_q          <= three_q_next[24:3];
-    if (path_number == 2'd3) begin
+    if (path_number == last_path) begin
       station   <= path_station;
       threshold <= station_threshold;
     end
@@ -226,10 +228,10 @@ module detector (
       busy              <= 1'b0;
     end else begin
       magnitude_pending <= path_done;
-      if (path_done & (path_number == 2'd3))
+      if (path_done & (path_number == last_path))
         busy <= 1'b1;
 
-      if (magnitude_pending & (magnitude_number == 2'd3)) begin
+      if (magnitude_pending & (magnitude_number == last_path)) begin
         evaluate      <= 1'b1;
         evaluate_step <= 4'd0;
         found         <= 1'b0;

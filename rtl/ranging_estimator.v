@@ -53,7 +53,7 @@ module ranging_estimator #(
   );
 
   // REGISTER FILE
-  wire [459:0] cfg;
+  wire [461:0] cfg;
   wire         start_req;
   wire         start_ack;
 
@@ -79,7 +79,7 @@ module ranging_estimator #(
   // SEQUENCER
   wire         run_core;
   wire [2:0]   run_bank;
-  wire [459:0] shadow;
+  wire [461:0] shadow;
   wire         ingest_start;
   wire         ingest_done;
   wire         coarse_start;
@@ -159,7 +159,7 @@ module ranging_estimator #(
     .rst_n        (core_rst_n),
     .run          (run_core),
     .scan_en      (scan_en),
-    .shadow       (shadow),
+    .shadow       (shadow[459:0]),
     .ingest_start (ingest_start),
     .ingest_done  (ingest_done),
     .est_valid    (est_valid),
@@ -428,7 +428,7 @@ module ranging_estimator #(
     .rst_n        (core_rst_n),
     .run          (run_core),
     .scan_en      (scan_en),
-    .shadow       (shadow),
+    .shadow       (shadow[459:0]),
     .coarse_start (coarse_start),
     .coarse_done  (coarse_done),
     .cancel_start (cancel_start),
@@ -450,7 +450,7 @@ module ranging_estimator #(
     .rst_n          (core_rst_n),
     .run            (run_core),
     .scan_en        (scan_en),
-    .shadow         (shadow),
+    .shadow         (shadow[459:0]),
     .path_start     (path_start),
     .path_station   (path_station),
     .path_number    (path_number),

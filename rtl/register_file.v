@@ -15,7 +15,7 @@ module register_file (
   output wire [31:0]  hrdata,
 
   // CONFIGURATION
-  output wire [459:0] cfg,
+  output wire [461:0] cfg,
 
   // CORE CROSSING
   output wire         start_req,
@@ -28,6 +28,7 @@ module register_file (
   localparam [9:0] WORD_STATUS    = 10'd1;
   localparam [9:0] WORD_MASK      = 10'd2;
   localparam [9:0] WORD_THRESHOLD = 10'd3;
+  localparam [9:0] WORD_PATHS     = 10'd8;
 
   // SYNCHRONIZERS
   // Neither has a reset. The acknowledge must keep BUSY high through a fabric reset
@@ -62,6 +63,7 @@ module register_file (
   reg [31:0]  threshold;
   reg [39:0]  windows;       // station s in bits 10s+9..10s
   reg [383:0] couplings;     // entry e in bits 32e+31..32e
+  reg [1:0]   paths;         // paths searched for each station, minus one
 
   // DATA PHASE
   wire write_phase = data_valid & data_write;
@@ -89,6 +91,8 @@ module register_file (
     if (word == WORD_MASK)
       config_word = 1'b1;
     if (word == WORD_THRESHOLD)
+      config_word = 1'b1;
+    if (word == WORD_PATHS)
       config_word = 1'b1;
     if (word[9:2] == 8'd1)
       config_word = 1'b1;
@@ -176,11 +180,14 @@ module register_file (
       threshold <= 32'd0;
       windows   <= 40'd0;
       couplings <= 384'd0;
+      paths     <= 2'd3;
     end else if (config_write) begin
       if (data_word == WORD_MASK)
         mask <= hwdata[3:0];
       if (data_word == WORD_THRESHOLD)
         threshold <= hwdata;
+      if (data_word == WORD_PATHS)
+        paths <= hwdata[1:0];
       for (station = 0; station < 4; station = station + 1) begin
         if ((data_word[9:2] == 8'd1) && (data_word[1:0] == station))
           windows[10 * station +: 10] <= hwdata[9:0];
@@ -192,7 +199,7 @@ module register_file (
     end
   end
 
-  assign cfg = {couplings, windows, threshold, mask};
+  assign cfg = {paths, couplings, windows, threshold, mask};
 
   // READ DATA
   reg [31:0] read_word;
@@ -205,6 +212,8 @@ module register_file (
       read_word = {28'd0, mask};
     if (data_word == WORD_THRESHOLD)
       read_word = threshold;
+    if (data_word == WORD_PATHS)
+      read_word = {30'd0, paths};
     if (data_word[9:2] == 8'd1)
       read_word = {22'd0, windows[10 * data_word[1:0] +: 10]};
     if (coupling_word)

@@ -14,8 +14,8 @@ module sequencer #(
   // START HANDSHAKE
   input  wire         start_req,
   output wire         start_ack,
-  input  wire [459:0] cfg,
-  output wire [459:0] shadow,
+  input  wire [461:0] cfg,
+  output wire [461:0] shadow,
 
   // PHASES
   output wire         ingest_start,
@@ -63,7 +63,7 @@ module sequencer #(
   // takes the tone reader a few tens of cycles at most, while a pass lasts 996.
   localparam [8:0]  PUSH_WAIT     = 9'd256;
 
-  // detector_busy may rise a few cycles after the fourth path_done.
+  // detector_busy may rise a few cycles after the last path_done.
   localparam [8:0]  DETECT_SETTLE = 9'd4;
 
   localparam [3:0] S_IDLE        = 4'd0;
@@ -150,7 +150,7 @@ module sequencer #(
   reg [3:0]   state;
   reg         ack;
   reg [3:0]   shadow_mask;
-  reg [455:0] shadow_rest;
+  reg [457:0] shadow_rest;
 
   reg [1:0]   station;
   reg [5:0]   pass_index;
@@ -201,7 +201,7 @@ module sequencer #(
   // cfg is held still by the register file from before start_req rises until the
   // acknowledge returns, so it is sampled here without a synchronizer.
   always @(posedge shadow_clk) begin
-    shadow_rest <= cfg[459:4];
+    shadow_rest <= cfg[461:4];
   end
 
   always @(posedge control_clk) begin
@@ -242,6 +242,9 @@ module sequencer #(
   // Signed windows of the first and the next station
   wire [9:0] window_first = shadow_rest[32 + 10 * first_station +: 10];
   wire [9:0] window_next  = shadow_rest[32 + 10 * next_station +: 10];
+
+  // Number of the last path searched for each station
+  wire [1:0] last_path = shadow_rest[457:456];
 
   // FINE PASS SOURCES
   // Round one of path numbers 1 to 3 subtracts the previous path and writes
@@ -436,7 +439,7 @@ module sequencer #(
             step  <= candidate_step;
             state <= S_FINE_LOAD;
           end else if (path_done) begin
-            if (path_index != 2'd3) begin
+            if (path_index != last_path) begin
               update_start_q <= 1'b1;
               state          <= S_UPDATE;
             end else begin

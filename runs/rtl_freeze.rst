@@ -74,3 +74,36 @@ die                        225.072 x 151.740 um        225.936 x 150.660 um
 The figures of the "Now" column are from ``make synth`` and ``make floorplan`` on the
 working tree that follows commit ab37032. The equivalence and bench results of the new
 netlist are in the run record of the whole sign-off.
+
+Release 1.2 folded in
+---------------------
+
+The freeze moves to the commit that folds release 1.2's ECO into the RTL, at the
+base-layer revision of release 1.3. Release 1.2 had changed the layout of release 1.1 by
+a patch on its database, with the RTL and testbench changes kept as patches applied to a
+copy. For the new base layers the block is rebuilt from synthesis, so the patched RTL and
+testbench become the sources:
+
+* The register file maps PATHS at word 8 (0x020), 2 bits, reset to 3.
+* The configuration and shadow buses grow from 460 to 462 bits.
+* The detector evaluates paths 0 to PATHS and reloads the station threshold at path PATHS.
+* The testbench runs release 1.2's twelve runs with ``PATHS_REGISTER`` defined, and reads
+  its cases from ``tests/cases`` and ``tests/cases/paths``.
+
+From this commit the RTL stays as it is.
+
+Synthesis of the folded RTL (``make synth``, four threads, 60 s), against the last figures
+above:
+
+=========================  ==========================  ==========================
+Item                       Release 1.1                 Folded (release 1.3)
+=========================  ==========================  ==========================
+standard cells             67,459                      67,294
+standard-cell area         9,382.4 um2                 9,364.6 um2
+flops                      10,585                      10,589
+clock gates                158                         158
+SLVT cells                 not recorded                12,031 (17.9%)
+=========================  ==========================  ==========================
+
+The four new flops are PATHS in the register file and its shadow in the sequencer. The
+outline stays as it is.

@@ -38,13 +38,6 @@ step cases_paths python3 tests/cases/check_cases.py tests/cases/paths
 step signoff_sources signoff run signoff/ranging_estimator.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
 
-# SIGN-OFF OF THE SOURCES OF RELEASE 1.2
-# The patched copy of the ECO paths. Its coverage and mutants run in make signoff, with the
-# whole sign-off of the ECO.
-step paths_sources make eco-paths-sources
-step signoff_paths_sources signoff run signoff/ranging_estimator_paths.toml -j "$threads" \
-  --only lock,design,bench --out build/signoff/ci_paths_sources
-
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make THREADS="$threads" ci-place
 

@@ -159,6 +159,10 @@ module four_state_tb;
   // cycles and 5 hclk cycles, while every flop still holds X.
   reg [31:0] first_status;
   reg        first_okay;
+`ifdef PATHS_REGISTER
+  reg [31:0] paths_data;
+  reg        paths_okay;
+`endif
 
   initial begin
     failures = 0;
@@ -188,6 +192,12 @@ module four_state_tb;
     read_word(12'h004);
     first_status = read_data;
     first_okay   = read_okay;
+`ifdef PATHS_REGISTER
+    // Release 1.2: PATHS (0x020) resets to 3 in the bus reset, from X in every flop.
+    read_word(12'h020);
+    paths_data = read_data;
+    paths_okay = read_okay;
+`endif
     repeat (300) @(posedge clk);
     read_word(12'h004);
 
@@ -210,6 +220,11 @@ module four_state_tb;
              300);
     verdict(read_okay && (^read_data) !== 1'bx && read_data[1:0] === 2'b00, "status_later",
             "STATUS read OKAY, every bit known, BUSY and CORE_RESET low");
+`ifdef PATHS_REGISTER
+    verdict(paths_okay && paths_data === 32'h0000_0003, "paths_after_reset",
+            "PATHS read OKAY as 3 after the resets, every bit known");
+    $display("     PATHS %h after the resets", paths_data);
+`endif
     $display("     %0d clk and %0d hclk edges, res_data %0s, hrdata %0s, scan_out %0s",
              clk_edges, hclk_edges, (^res_data) === 1'bx ? "has X" : "known",
              (^hrdata) === 1'bx ? "has X" : "known", (^scan_out) === 1'bx ? "has X" : "known");

@@ -159,14 +159,17 @@ module ranging_estimator_tb;
   localparam logic [11:0] STATUS    = 12'h004;
   localparam logic [11:0] MASK      = 12'h008;
   localparam logic [11:0] THRESHOLD = 12'h00C;
+  localparam logic [11:0] PATHS     = 12'h020;
 
   localparam int  ROUND_LIMIT = 64000;   // round_cycles allowed at eight lanes
   localparam real DRIVE_NS    = 0.1;     // inputs change this long after their clock edge
 
   string       test_name;
   string       case_directory;
+  string       paths_directory;     // cases of the path_count run
   int          lanes;               // lane count the case files were made for
   int          recorded_cycles;     // round_cycles expected from the workload, 0 for any
+  int          recorded_single;     // single_path_round_cycles expected, 0 for none given
   int unsigned seed_value;
   string       step;
   int          errors;
@@ -176,6 +179,7 @@ module ranging_estimator_tb;
   int          rounds_accepted;     // ROUNDS expected in STATUS
   logic [31:0] shadow [0:31];       // configuration words up to 0x07C
   logic        ingest_open;
+  int          round_paths;         // PATHS of the round whose results are checked, -1 for none
 
   initial begin
     errors          = 0;
@@ -183,9 +187,9 @@ module ranging_estimator_tb;
     outputs_checked = 1'b0;
     rounds_accepted = 0;
     ingest_open     = 1'b0;
+    round_paths     = -1;
     step            = "start";
-    foreach (shadow[word])
-      shadow[word] = 32'h0;
+    clear_shadow();
   end
 
   task automatic complain(input string message);
@@ -494,6 +498,7 @@ module ranging_estimator_tb;
   int unsigned reads_at_start [sram_access::MACROS];
   int unsigned writes_at_start [sram_access::MACROS];
   logic [3:0]  access_mask;
+  int          access_paths;    // paths searched for each station
   logic        access_round;    // started, and not cut short by a core reset
   int          rounds_counted;
 
@@ -527,6 +532,7 @@ module ranging_estimator_tb;
     reads_at_start  = sram_access::reads;
     writes_at_start = sram_access::writes;
     access_mask     = shadow_mask();
+    access_paths    = shadow_paths();
     access_round    = 1'b1;
   endtask
 
@@ -550,24 +556,33 @@ module ranging_estimator_tb;
   endtask
 
   // Path 1 reads the station bank in every fine round and path 2 in its first. Paths 2 to 4
-  // write one residual bank in their first round and read it in the later ones.
+  // write one residual bank in their first round and read it in the later ones: path 2
+  // writes bank 0, path 3 bank 1 and path 4 bank 0 again.
   task automatic check_access_round();
     int stations;
     int rounds;
+    int second;
+    int third;
+    int fourth;
     if (!access_round)
       return;
     access_round = 1'b0;
     stations     = $countones(access_mask);
     rounds       = fine_rounds();
+    second       = int'(access_paths >= 2);
+    third        = int'(access_paths >= 3);
+    fourth       = int'(access_paths >= 4);
     for (int station = 0; station < 4; station++) begin
       if (access_mask[station])
-        expect_accesses(station, coarse_passes() / 4 + rounds + 1, WORDS_PER_PASS, -1);
+        expect_accesses(station, coarse_passes() / 4 + rounds + second, WORDS_PER_PASS, -1);
       else
         expect_accesses(station, 0, 0, 0);
     end
-    expect_accesses(4, stations * (2 * rounds - 1), stations * 2 * WORDS_PER_PASS,
-                    stations * 2 * WORDS_PER_PASS);
-    expect_accesses(5, stations * rounds, stations * WORDS_PER_PASS, stations * WORDS_PER_PASS);
+    expect_accesses(4, stations * ((second + fourth) * (rounds - 1) + third),
+                    stations * (second + fourth) * WORDS_PER_PASS,
+                    stations * (second + fourth) * WORDS_PER_PASS);
+    expect_accesses(5, stations * (third * (rounds - 1) + fourth),
+                    stations * third * WORDS_PER_PASS, stations * third * WORDS_PER_PASS);
     rounds_counted++;
   endtask
 
@@ -588,6 +603,10 @@ module ranging_estimator_tb;
       return 32'h0000_000F;
     if (address == THRESHOLD)
       return 32'hFFFF_FFFF;
+`ifdef PATHS_REGISTER
+    if (address == PATHS)
+      return 32'h0000_0003;
+`endif
     if (address >= 12'h010 && address <= 12'h01C)
       return 32'h0000_03FF;
     if (address >= 12'h040 && address <= 12'h07C && address[5:4] != address[3:2])
@@ -603,10 +622,22 @@ module ranging_estimator_tb;
   task automatic clear_shadow();
     foreach (shadow[word])
       shadow[word] = 32'h0;
+`ifdef PATHS_REGISTER
+    shadow[PATHS[6:2]] = 32'h3;     // PATHS clears to 3
+`endif
   endtask
 
   function automatic logic [3:0] shadow_mask();
     return shadow[MASK[6:2]][3:0];
+  endfunction
+
+  // Paths searched for each station, four without the PATHS register
+  function automatic int shadow_paths();
+`ifdef PATHS_REGISTER
+    return int'(shadow[PATHS[6:2]][1:0]) + 1;
+`else
+    return 4;
+`endif
   endfunction
 
   // Reads back every word up to 0x07C and a few beyond
@@ -1520,6 +1551,7 @@ module ranging_estimator_tb;
     u_bus.add(1'b1, CONTROL, 32'h0);
     u_bus.add(1'b1, STATUS, 32'hFFFF_FFFB);
     u_bus.issue();
+    note_write(12'h020, 32'hFFFF_FFFF);   // PATHS where the bench is built with it
     check_configuration();
     check_status(0, 0, 0);
 
@@ -1837,6 +1869,120 @@ module ranging_estimator_tb;
     pause_off();
   endtask
 
+  // TEST: PATH COUNT
+  // Reported path and qualifying count minus one lie within 0 to PATHS
+  always @(posedge clk) begin
+    if (round_paths >= 0 && res_valid && res_ready &&
+        (int'(res_data[43:42]) > round_paths || int'(res_data[45:44]) > round_paths))
+      complain($sformatf("result %h: path %0d, %0d qualifying, with PATHS %0d", res_data,
+                         res_data[43:42], res_data[45:44] + 3'd1, round_paths));
+  end
+
+  task automatic begin_path_round(input string name);
+    step = name;
+    load_case(name);
+    configure();
+    plan_streams(case_mask);
+    u_source.arm(case_mask);
+    round_paths = shadow_paths() - 1;
+  endtask
+
+  task automatic test_path_count();
+    int    first_beat;
+    int    figure;
+    string names [5] = '{"random0", "random1", "random2", "random3", "random4"};
+
+`ifndef PATHS_REGISTER
+    complain("bench built without PATHS_REGISTER, so there is no PATHS register to test");
+`else
+    case_directory = paths_directory;
+
+    // Reset value, each value, and bits 31..2 written as ones
+    step = "PATHS read and write";
+    u_bus.clear();
+    u_bus.add(1'b0, PATHS, 32'h3);
+    for (int value = 0; value < 4; value++) begin
+      u_bus.add(1'b1, PATHS, 32'(value));
+      u_bus.add(1'b0, PATHS, 32'(value));
+      u_bus.add(1'b1, PATHS, 32'hFFFF_FFFC | 32'(value));
+      u_bus.add(1'b0, PATHS, 32'(value));
+    end
+    u_bus.add(1'b1, PATHS, 32'h0000_0005);
+    u_bus.issue();
+    note_write(PATHS, 32'h1);
+    check_configuration();
+
+    // Either reset alone keeps the value, both together restore 3
+    step = "PATHS through the resets";
+    fabric_reset(5);
+    check_configuration();
+    core_reset(16, 0.5);
+    after_core_reset();
+    both_resets();
+    wait_status_low(32'h3, 4);
+    check_status(0, 0, -1);
+    u_bus.write(STATUS, 32'h4);
+    check_configuration();
+
+    // Source at full rate and sink always ready, as for round_cycles
+    begin_path_round("onepath4");
+    start_round();
+    while (!u_source.done)
+      @(posedge clk);
+    first_beat = u_source.first_cycle;
+    wait_results();
+    figure = u_sink.last_transfer_cycle() - first_beat;
+    $display("FIGURE single_path_round_cycles %0d", figure);
+    if (recorded_single == 0)
+      complain("no recorded figure given (+single_path_round_cycles=N)");
+    else if (figure != recorded_single)
+      complain($sformatf("single_path_round_cycles %0d differs from the recorded %0d", figure,
+                         recorded_single));
+    finish_round();
+
+    // PATHS write while BUSY
+    begin_path_round("early3");
+    start_round();
+    while (u_source.accepted < 100)
+      @(posedge clk);
+    u_bus.clear();
+    u_bus.add(1'b1, PATHS, 32'h0, ERROR);
+    u_bus.add(1'b0, PATHS, 32'h3);
+    u_bus.issue();
+    finish_round();
+
+    // START and a PATHS write back to back: the write sees BUSY in its address phase. The
+    // ingest is opened first, because the read after it may end after the first beat.
+    begin_path_round("early1");
+    open_access_round();
+    ingest_open = 1'b1;
+    u_bus.clear();
+    u_bus.add(1'b1, CONTROL, 32'h1);
+    u_bus.add(1'b1, PATHS, 32'h3, ERROR);
+    u_bus.add(1'b0, PATHS, 32'h1);
+    u_bus.issue();
+    rounds_accepted++;
+    finish_round();
+
+    // Random PATHS and masks, the first with random pauses and the third with back-pressure
+    foreach (names[index]) begin
+      begin_path_round(names[index]);
+      if (index == 0)
+        pause_random();
+      if (index == 2)
+        u_sink.ready_random(40);
+      start_round();
+      wait_results();
+      wait_not_busy();
+      pause_off();
+      u_sink.ready_always();
+      finish_round();
+    end
+    round_paths = -1;
+    check_configuration();
+`endif
+  endtask
+
   // MAIN
   function automatic int watchdog_limit(input string name);
     case (name)
@@ -1851,6 +1997,7 @@ module ranging_estimator_tb;
       "extremes":             return 230000;
       "paths":                return 220000;
       "core_reset_pause":     return 90000;
+      "path_count":           return 200000;
       default:                return 1000;
     endcase
   endfunction
@@ -1869,6 +2016,10 @@ module ranging_estimator_tb;
       lanes = 8;
     if (!$value$plusargs("round_cycles=%d", recorded_cycles))
       recorded_cycles = 0;
+    if (!$value$plusargs("paths_cases=%s", paths_directory))
+      paths_directory = "tests/cases/paths";
+    if (!$value$plusargs("single_path_round_cycles=%d", recorded_single))
+      recorded_single = 0;
     random_state = seed_value * 32'h9E37_79B9 + 32'h6A09_E667;
     u_source.seed(next_random());
     u_sink.seed(next_random());
@@ -1890,6 +2041,7 @@ module ranging_estimator_tb;
       "extremes":             test_extremes();
       "paths":                test_paths();
       "core_reset_pause":     test_core_reset_pause();
+      "path_count":           test_path_count();
       default:                complain($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

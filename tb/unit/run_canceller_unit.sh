@@ -4,7 +4,7 @@ set -e
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${OUT:-$ROOT/build/unit_backend}
-ICG_MODEL=${ICG_MODEL:-$ROOT/build/sim_models/ICGx1_ASAP7_75t_L.v}
+ICG_MODEL=${ICG_MODEL:-$ROOT/tb/models/cells/ICGx1_ASAP7_75t_L.v}
 ARITHMETIC="$ROOT/rtl/coefficient_dot_product.v $ROOT/rtl/booth_encoder.v $ROOT/rtl/booth_rows.v \
   $ROOT/rtl/carry_save_tree.v"
 FLAGS="--binary --timing -j 4 -Wno-lint -Wno-style --quiet"

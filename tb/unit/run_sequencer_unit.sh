@@ -3,7 +3,7 @@ set -e
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${1:-$ROOT/build/unit_control/sequencer}
-ICG_MODEL=${ICG_MODEL:-$ROOT/build/sim_models/ICGx1_ASAP7_75t_L.v}
+ICG_MODEL=${ICG_MODEL:-$ROOT/tb/models/cells/ICGx1_ASAP7_75t_L.v}
 mkdir -p "$OUT"
 cd "$OUT"
 
