@@ -39,9 +39,9 @@ LIBERTY := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(BUILD)/lib/%,$(LIBERTY_GZ)
 SETUP := flow/setup.tcl
 SYNTH_INPUTS := flow/synth.tcl $(SETUP) $(RTL_FILES)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FILE) $(SETUP) \
-	$(wildcard flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl)
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FILE) $(SETUP) $(wildcard flow/place.tcl flow/scan.tcl)
-CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FILE) $(SHIFT_SDC) $(SETUP) flow/cts.tcl flow/cts_shift.tcl \
+	$(wildcard flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl)
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FILE) $(SETUP) $(wildcard flow/place.tcl flow/scan.tcl flow/spares.tcl)
+CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FILE) $(SHIFT_SDC) $(SETUP) flow/cts.tcl flow/cts_shift.tcl flow/spares.tcl \
 	flow/clock_slew.tcl
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FILE) $(SETUP) flow/route.tcl
 FINAL_INPUTS := $(BUILD)/5_route.odb $(SDC_FILE) $(SETUP) flow/final.tcl
@@ -184,12 +184,10 @@ ci:
 # SIGN-OFF
 # Every stage from a clean checkout, the whole sign-off run and the project's own checks
 # Both parts always run, and the target fails if either fails.
-signoff: eco views eco-paths eco-paths-views
+signoff: eco views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/$(DESIGN)_paths.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k checks checks-paths || status=1; \
-	$(MAKE) release-1.1-bench-on-eco || echo "listed miss: release 1.1's testbench on release 1.2 (README)"; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 checks: check-floorplan
@@ -261,133 +259,5 @@ pin-table: views | $(LIBERTY)
 picture: $(BUILD)/7_eco.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_picture.tcl
 
-# The ECO's database with the patch's cells highlighted (runs/eco_paths.png, copied by hand);
-# it builds nothing and fails without the database
-.PHONY: eco-paths-picture
-eco-paths-picture:
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/eco_picture.tcl
-
 timing-excerpt:
 	python3 scripts/broadcast_pause_excerpt.py --update runs/broadcast_pause_timing.rst
-
-# ECO PATHS: SOURCES
-# Release 1.2 is release 1.1 with the functional ECO 'paths'. Its RTL and testbench are
-# release 1.1's files with the patches of eco/paths applied, in a copy under build.
-ECO_PATHS := build/eco_paths
-ECO_STAMPS := $(ECO_PATHS)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/paths/*.patch))
-ECO_SOURCE_INPUTS := $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.v tb/models/*.v)) \
-	eco/paths/design.json eco/paths/release_1.1.json $(ECO_PATCHES)
-
-.PHONY: eco-paths-sources
-eco-paths-sources: $(ECO_PATHS)/design.json
-
-$(ECO_STAMPS)/eco_paths_sources.stamp: $(ECO_SOURCE_INPUTS) FORCE
-	$(stamp)
-
-$(ECO_PATHS)/design.json: $(ECO_STAMPS)/eco_paths_sources.stamp
-	rm -rf $(ECO_PATHS)/rtl $(ECO_PATHS)/tb
-	mkdir -p $(ECO_PATHS)
-	cp -r rtl tb $(ECO_PATHS)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_PATHS) -p1 --no-backup-if-mismatch --forward --batch < $$patch; done
-	cp eco/paths/release_1.1.json $(ECO_PATHS)/release_1.1.json
-	cp eco/paths/design.json $@
-
-# ECO PATHS: SYNTHESIS, PATCH AND LAYOUT
-# The patched RTL is synthesized with release 1.1's script, compared with the netlist of
-# release 1.1's signed-off database, and the difference is applied to that database.
-ECO_FLOW ?= $(ECO_PATHS)/flow
-ECO_TARGETS := $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/eco_patch.json $(ECO_FLOW)/7_eco.odb \
-	$(ECO_FLOW)/views/$(DESIGN)_slow.lib $(ECO_FLOW)/views/$(DESIGN)_fast.lib
-$(ECO_TARGETS): LOGS := $(ECO_FLOW)/logs
-$(ECO_TARGETS): REPORTS := $(ECO_FLOW)/reports
-ECO_BASE ?= $(BUILD)
-ECO_NEW_REGISTERS := u_register_file.cfg[460]_reg u_register_file.cfg[461]_reg \
-	u_sequencer.shadow[460]_reg u_sequencer.shadow[461]_reg
-
-.PHONY: eco-paths-synth eco-paths-patch eco-paths eco-paths-views
-eco-paths-synth: $(ECO_FLOW)/1_synth.v
-eco-paths-patch: $(ECO_FLOW)/eco_patch.json
-eco-paths: $(ECO_FLOW)/7_eco.odb
-eco-paths-views: $(ECO_FLOW)/views/$(DESIGN)_slow.lib $(ECO_FLOW)/views/$(DESIGN)_fast.lib
-
-$(ECO_FLOW)/lib: | $(LIBERTY)
-	mkdir -p $(ECO_FLOW)
-	ln -sfn ../../flow/lib $@
-
-$(ECO_STAMPS)/eco_paths_synth.stamp: $(ECO_SOURCE_INPUTS) flow/synth.tcl $(SETUP) FORCE
-	$(stamp)
-
-$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/eco_paths_synth.stamp $(ECO_PATHS)/design.json | $(ECO_FLOW)/lib
-	$(call run,8_eco_paths_synth,env FLOW_BUILD=$(ECO_FLOW) \
-		RTL_FILES="$$(ls $(ECO_PATHS)/rtl/*.v | sort | tr '\n' ' ')" $(YOSYS) -c flow/synth.tcl)
-
-# The ECO stage writes the netlist beside its database.
-$(ECO_BASE)/7_eco.v: $(ECO_BASE)/7_eco.odb ;
-
-# Each new register holds 1 where the patched design behaves as release 1.1 (PATHS = 3).
-$(ECO_STAMPS)/eco_paths_patch.stamp: $(ECO_BASE)/7_eco.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py FORCE
-	$(stamp)
-
-$(ECO_FLOW)/eco_patch.json: $(ECO_STAMPS)/eco_paths_patch.stamp | $(ECO_FLOW)/lib
-	mkdir -p $(ECO_FLOW)/reports
-	$(call run,8_eco_paths_patch,python3 scripts/eco_patch.py --old $(ECO_BASE)/7_eco.v \
-		--new $(ECO_FLOW)/1_synth.v --liberty $(BUILD)/lib --ignore-port scan_out \
-		$(foreach register,$(ECO_NEW_REGISTERS),--reset-one '$(register)') \
-		--out $@ --report $(ECO_FLOW)/reports/eco_patch.txt)
-
-$(ECO_STAMPS)/eco_paths.stamp: $(ECO_BASE)/7_eco.odb $(ECO_FLOW)/eco_patch.json $(SDC_FILE) $(SETUP) \
-	flow/eco.tcl flow/scan.tcl flow/eco_paths.tcl flow/eco_paths_edits.tcl FORCE
-	$(stamp)
-
-$(ECO_FLOW)/7_eco.odb: $(ECO_STAMPS)/eco_paths.stamp | $(ECO_FLOW)/lib
-	$(call openroad_stage,8_eco_paths,flow/eco_paths.tcl,FLOW_BUILD=$(ECO_FLOW) \
-		ECO_START=$(ECO_BASE)/7_eco.odb)
-
-$(ECO_STAMPS)/eco_paths_views.stamp: $(ECO_FLOW)/7_eco.odb $(SDC_FILE) $(SHIFT_SDC) $(SETUP) flow/views.tcl FORCE
-	$(stamp)
-
-$(ECO_FLOW)/views/$(DESIGN)_slow.lib: $(ECO_STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
-	$(call openroad_stage,8_eco_paths_views_slow,flow/views.tcl,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=slow)
-
-$(ECO_FLOW)/views/$(DESIGN)_fast.lib: $(ECO_STAMPS)/eco_paths_views.stamp | $(ECO_FLOW)/lib
-	$(call openroad_stage,8_eco_paths_views_fast,flow/views.tcl,FLOW_BUILD=$(ECO_FLOW) VIEW_CORNER=fast)
-
-# ECO PATHS: OWN CHECKS
-# Every own check again, on the ECO's database, netlist, chain list and views, and the
-# [frozen] exceptions of its sign-off configuration against the patch. After a new patch,
-# write them with: python3 scripts/eco_frozen_except.py PATCH signoff/$(DESIGN)_paths.toml
-ECO_CHECK := FLOW_BUILD=$(ECO_FLOW) FINAL_ODB=$(ECO_FLOW)/7_eco.odb FINAL_SPEF=$(ECO_FLOW)/7_eco.spef
-.PHONY: checks-paths
-checks-paths: eco-paths eco-paths-views | $(LIBERTY)
-	status=0; \
-	python3 scripts/eco_frozen_except.py $(ECO_FLOW)/eco_patch.json signoff/$(DESIGN)_paths.toml \
-		--check || status=1; \
-	env $(ECO_CHECK) PLACED_ODB=$(ECO_FLOW)/7_eco.odb SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
-		$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
-	python3 scripts/pause_freeze_check.py --netlist $(ECO_FLOW)/7_eco.v --bench $(ECO_PATHS)/tb \
-		--define PATHS_REGISTER --work build/checks/pause_freeze_paths || status=1; \
-	for netlist in 7_eco 1_synth; do \
-		NETLIST=$(ECO_FLOW)/$$netlist.v FOUR_STATE_BENCH=$(ECO_PATHS)/tb/four_state_tb.v \
-		FOUR_STATE_DEFINES=-DPATHS_REGISTER FOUR_STATE_WORK=build/checks/four_state_paths_$$netlist \
-		scripts/four_state_sim.sh || status=1; \
-	done; \
-	SCAN_NETLIST=$(ECO_FLOW)/7_eco.v SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.txt \
-		scripts/scan_shift_sim.sh || status=1; \
-	for check in check_vt_share check_utilization check_clock_tree check_broadcast_pause_timing; do \
-		env $(ECO_CHECK) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/$$check.tcl || status=1; \
-	done; \
-	env $(ECO_CHECK) THREADS=$(THREADS) scripts/check_views.sh || status=1; \
-	TIMING_ODB=$(ECO_FLOW)/7_eco.odb $(OPENROAD) -exit -no_init -threads $(THREADS) \
-		scripts/eco_paths_timing.tcl || status=1; \
-	exit $$status
-
-# RELEASE 1.1'S TESTBENCH ON RELEASE 1.2
-# Release 1.1's eleven runs, unchanged, on the patched RTL and the ECO's netlists. They read
-# 0x020 back as an unmapped word (0), which release 1.2 maps to PATHS (3), so they fail on
-# that read alone: a listed miss, which make signoff reports and does not stop on.
-.PHONY: release-1.1-bench-on-eco
-release-1.1-bench-on-eco: eco-paths-sources
-	signoff run signoff/$(DESIGN)_paths.toml -D bench=release_1.1 --only design,bench,gatesim \
-		-j $(THREADS) --out build/signoff/paths_release_1.1_bench

@@ -336,3 +336,136 @@ The findings and what became of them:
      - No fault: the detector holds a result until the FIFO has room and stays busy, and
        the sequencer waits for it in ``S_DETECT``.
      - ``path_count`` (a round with random back-pressure), ``results_backpressure``
+
+Spare cells
+-----------
+
+The spare cell plan of release 1.3 (*Floorplan*, Spare cells) was reviewed by a reader who
+had no part in it and had only the requirements, the specification and the plan. The
+findings and what was done about them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Pin register areas of 10 um, while the port registers lie up to 25 um from their
+       pins. Groups between 10 and 25 um push them further out, and a 25 um strip would
+       break the coverage rule at the die's edge.
+     - high
+     - The depth is kept at 10 um as a compromise, with its reason in the plan. The port
+       budgets and the port register window stay sign-off's to judge.
+     - ``slack`` and ``clocks`` (port registers) in sign-off, pin table of the integration
+       notes
+   * - S2
+     - A spare flop's ``D`` is a constant and ``SI`` is not selected in functional mode, so
+       sign-off might take it as an unconstrained endpoint, with no exception allowed.
+     - high
+     - Tried before the first whole run.
+     - ``signoff run --early`` on the placed database with spare cells: ``constrained`` 19
+       of 19; the whole run's ``constrained``
+   * - S3
+     - The spare check was not in ``make checks`` and never seen to fail.
+     - high
+     - ``check-spares`` is part of ``make checks``, and damaged copies of a database make it
+       fail.
+     - ``make check-spares``, its bad databases (``tests/cases/spares``)
+   * - S4
+     - The check's criteria were loose: only the tie nets were held off function nets,
+       nothing held a flop's clock, scan enable or ``QN``, and the expected count was not
+       defined.
+     - medium
+     - Every spare pin is checked against the nets it may be on; the expected count is the
+       floorplan stage's group list times the mix.
+     - ``make check-spares``
+   * - S5
+     - Dont-touch dropped on the spare flops in the tree stage and never restored, so later
+       repair could resize them.
+     - medium
+     - The tree stage marks them again before its timing repair. The check holds every spare
+       fixed, dont-touch and of its mix master.
+     - ``make check-spares`` on the signed-off database
+   * - S6
+     - Spare ``clk`` flops on free-running leaves grow the tree, and the tree's figures
+       predate them.
+     - medium
+     - The tree cells that serve only spare flops are counted apart in the run record, with
+       the insertion and port register window measured on the routed database.
+     - clock tree check, ``clocks`` and goals in sign-off, *Spare cells* run record
+   * - S7
+     - Free-running spare flops cannot be frozen by a pause, and the specification did not
+       list them.
+     - medium
+     - A spare flop taken for a frozen register gets its region's ``run`` term in its load
+       enable; the specification lists the spare flops among the flops that keep running.
+     - the metal-only change's own bench runs (``pause_random``, ``pause_aimed``)
+   * - S8
+     - The repeater keep-outs are release 1.2's coordinates and may not match release 1.3's
+       placement; the pause nets were not considered.
+     - high
+     - The groups are fixed before placement, so the room can only come from an earlier
+       placement of the same floorplan. The pause pipeline had four repeaters in all. The
+       broadcast and pause timing is judged on the result.
+     - broadcast and pause timing check, ``slack`` in sign-off
+   * - S9
+     - The grid alone does not meet the 25 um rule, the margin arithmetic was wrong, the
+       origin was not given and the loop had no stop.
+     - medium
+     - The plan gives the origin, the reasons for each kind of added group and the limit of
+       40 added groups, after which the stage fails.
+     - floorplan stage log (``FLW-0602`` to ``FLW-0604``), ``make check-spares`` (coverage)
+   * - S10
+     - The mix did not add up to the patch's 113 cells, and had too few inverters for
+       gates rebuilt as NAND, NOR, AOI and OAI with an inverter.
+     - medium
+     - The patch's cells are counted in full, and a group holds ten inverters of 36 logic
+       cells.
+     - the next metal-only change
+   * - S11
+     - Utilization and area were contradictory: the function's figures leave the spares out
+       while the area target includes them.
+     - medium
+     - Both are given, each named; the outline's 56% is at synthesis and counts the function
+       alone.
+     - utilization check, ``make check-spares`` (areas), run record
+   * - S12
+     - The effect on the scan chains and the shift check was not stated; untestable spare
+       gates were not named.
+     - medium
+     - The chain lengths follow from the chain list, which the shift check reads; the spare
+       gates are left out of any test coverage figure.
+     - scan shift check on the signed-off netlist
+   * - S13
+     - Tie nets of about 23 loads could break a fanout, slew or capacitance limit and
+       can't be repaired.
+     - medium
+     - No fanout limit is set in the SDC or Liberty; slew and capacitance on the tie nets
+       are judged by sign-off.
+     - ``electrical`` in sign-off
+   * - S14
+     - The trial runs had no ``--out`` of their own and no expected result.
+     - low
+     - Each trial has its own ``--out``; the results are in the *Spare cells* run record.
+     - *Spare cells* run record
+   * - S15
+     - Nothing says how a metal-only change is checked, and the spare check fails on a
+       database where spares are in use.
+     - medium
+     - Left to the metal-only change, which lists its used spares and keeps
+       ``base_layers`` frozen in its sign-off.
+     - open: the metal-only change
+   * - S16
+     - Groups may stand on the fixed points of the ``clk`` trunk.
+     - low
+     - The trunk's 21 points get 2.5 um of clearance.
+     - floorplan stage, clock tree check
+   * - S17
+     - Smaller inconsistencies: groups of two sizes, the ``xp`` remark, the sampling step.
+     - low
+     - The text is corrected; the check samples at 0.54 um.
+     - ``make check-spares``

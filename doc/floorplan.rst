@@ -250,3 +250,164 @@ Other cases
 * Clock slew at TT must stay under 60 ps at every clock pin. With at most 12 heads to a tap
   buffer, the worst clock pin read 45.9 ps at TT in the placement estimate (gate inputs on
   tap nets), and the leaves less.
+
+Spare cells
+-----------
+
+From release 1.3 the base layers carry spare cells, so that a later change can be made in
+the metal layers alone. The cells are grouped, the groups hold one mix, and they sit on a
+grid that keeps every kind of cell within 25 um (Manhattan) of any point of the rows. They
+are fixed before global placement and take no part in the function. ``flow/spares.tcl``
+makes them at the floorplan stage.
+
+Mix
+~~~
+
+The mix follows the patch of release 1.2. Its 113 cells were 35 inverters, 3 buffers, 71
+gates of two to six inputs (OA211, NAND2, AND2, OR3, AO21, XNOR2, OR4 and others) and four
+flops, two on ``hclk`` (the new configuration bits) and two on ``clk`` (their shadows). In a
+metal fix those gates are rebuilt from the kinds below. An AND, OR, AO or OA form becomes a
+NAND, NOR, AOI or OAI with an inverter, and the spare flop has only ``QN``, so a register
+bit takes a flop, a 2:1 mux for its load enable and one or two inverters. A comparator bit
+takes an XNOR and a share of a NAND or NOR tree, and a control term NAND, NOR, AOI and OAI
+cells. Inverters are therefore the largest kind.
+
+======================  =====  ==================================================
+Kind                    Count  Use
+======================  =====  ==================================================
+``INVx1``               10     polarity, mux select, ``QN`` back to true
+``NAND2x1``             4      control terms, comparator trees
+``NOR2x1``              4      control terms, comparator trees
+``AOI21x1``             2      three-input terms (OA211, AO21, OR3 of the patch)
+``OAI21x1``             2      three-input terms
+``AOI22x1``             2      and-or terms of two pairs
+``OAI22x1``             2      or-and terms of two pairs
+``XNOR2x1``             2      comparator bits
+``XOR2x1``              1      parity, inversion under control
+``AO22x1``              2      2:1 mux with an inverter on its select
+``BUFx2``               2      small repeater, delay for a hold fix
+``BUFx4f``              1      repeater for a longer new net
+``SDFHx1``              2      register bit on ``clk``, the design's own scan flop
+``TIELOx1``             3      hold the group's inputs low
+======================  =====  ==================================================
+
+A group holds 39 cells, 4.1 um2 of cell area and about 15 um of row, in four rows. Groups
+over the register file (x from 155 um, y from 120 um, where release 1.2 placed its 487
+flops) hold two more ``SDFHx1`` on ``hclk``, since a bit of the register map is an ``hclk``
+register. Every kind is LVT, the Vt of most of the design's cells, since a metal fix can't
+change the implant. The ``x1`` sizes are the smallest that the flow's synthesis uses. The
+kit has no ``MUX2``, so the mux is an ``AO22x1`` with an inverter.
+
+Grid
+~~~~
+
+The groups stand on a checkerboard grid of pitch 20 um, from 10 um inside the core's lower
+left corner: rows of groups 20 um apart, groups 40 um apart in a row, and every other row
+shifted by 20 um. Every point of an unbroken plane then lies within 20 um of a grid point,
+and a group's cells lie within about 2.5 um of its centre. Grid points inside a macro are
+dropped, and the others are moved to the nearest place that holds the whole group and is
+free of:
+
+* the macros and their 2 um halos,
+* the pin register areas, 10 um deep along each pin span (pins less than 25 um apart form
+  one span),
+* the room of the tone broadcast repeaters. The groups are fixed before placement, so the
+  room is taken from release 1.2's database, where the 104 repeaters of the tone registers
+  sit at the mouth of the third bank channel (x 116 to 135 um, y 75 to 90 um, at the tone
+  reader) and along the spine to the lanes (x 65 to 133 um, y 104 to 127 um). The pause
+  pipeline had four repeaters in all (its region registers drive the gate and SRAM enables
+  directly) and gets no room,
+* 2.5 um around the fixed points of the ``clk`` trunk (centre, quadrant and tap buffers).
+
+The pin register depth is a compromise. The port registers lie up to about 25 um from their
+pins, but a strip that deep would leave the die's edge more than 25 um from any group. In
+10 um the input and output buffers and the nearest port registers keep their place, and
+the port budgets and the ``clk`` port register window are judged by sign-off as before.
+
+The rows are not one plane: the channels are 16 um wide, and the rows end at the die's
+edges, at the macros and at the keep-outs, where the grid's reach falls short. After the
+grid the stage measures the distance from points of the rows (every 1.08 um along every
+fourth row) to the nearest group centre plus 2.5 um, and adds a group at the worst point,
+moved to the nearest free place, while any point is beyond 25 um. It stops with an error
+after 40 added groups. The added groups are the only denser places, for these reasons:
+
+* the ends of the three channels, 16 um wide and 84 um long, which the grid meets only
+  at one or two points,
+* the north edge, where the 10 um pin strip leaves the edge 12 um from the nearest group
+  row, so groups stand every 25 um or so along the strip,
+* the west and east edges and the corners next to the profile memory,
+* the edges of the broadcast box, whose middle is 11.5 um from either side.
+
+The spare check then measures every kind exactly, on every second row at 0.54 um.
+
+Placement and keeping
+~~~~~~~~~~~~~~~~~~~~~
+
+* The floorplan stage makes the groups after the taps, the pins and the power grid. Each
+  cell is placed on free sites of the rows with the row's orientation, and is fixed
+  (``LOCKED``), so global placement, legalization, the tree stage and the ECO stage leave
+  it where it is.
+* Every spare instance is named ``spare_<group>_<kind>_<index>`` (``hclk`` flops
+  ``spare_<group>_hclk_flop_<index>``), and is found by the prefix ``spare_``. Its tie nets
+  are ``spare_<group>_tie_<index>``.
+* The gates, ties and tie nets are dont-touch from the start, so resizing, buffering,
+  timing and hold repair leave them alone. The flops are dont-touch from the placement
+  stage's stitching on. The tree stage frees them while it moves their clock pins (a
+  dont-touch flop stops the tree builder) and marks them again before its timing repair.
+* Fill and taps go around them as around any other cell.
+
+Ties, flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+* Every gate input of a group is held low by one of the group's three tie cells (23 or 24
+  inputs each, within the group's few um). Outputs stay open. The SDC and Liberty set no
+  fanout limit, and slew and capacitance on the tie nets are judged by sign-off.
+* A spare flop's ``D`` is held low by a tie. Its ``CLK`` is on ``clk`` from the start, so
+  the tree stage takes it as a free-running register. The design has only 100 of those, so
+  most spare pairs form leaves of their own, under a head buffer at their tap, balanced with
+  the other branches. A flop taken into use in a metal-only change keeps its leaf, and the
+  tree stays as it is. The ``hclk`` flops are sinks of the ``hclk`` tree from the tree
+  builder. The tree cells that serve only spare flops are counted apart.
+* ``SDFHx1`` has no reset pin, like every flop of the design, whose resets are synchronous
+  terms ahead of ``D``. A spare flop taken for a register with a reset gets that term from
+  a spare ``NOR2x1``, ``NAND2x1`` or ``AO22x1`` of its group, on the synchronized reset net
+  of the nearest flop of the same domain.
+* Spare flops are free-running. One taken for a register that must stop in a pause gets
+  its region's ``run`` term in its load enable (the mux), since no clock gate stops it. The
+  specification lists them among the flops that keep running during a pause.
+* Spare flops join the scan chains. The stitcher takes them like any other scan flop of
+  their clock, and ``SE`` is on ``scan_en``. A flop taken into use is still on its chain,
+  so full scan holds. The chains grow by the spare flops (chain 7, ``hclk``, by eight), and
+  the scan shift check reads the lengths and order from the chain list, so it flushes them
+  too. In capture they load 0. The spare gates' inputs are tied, so their faults are not
+  testable and are left out of any test coverage figure.
+* With ``scan_en`` held at 0, a spare flop's ``D`` is a constant and ``SI`` is not
+  selected. Whether sign-off's ``constrained`` check takes such an endpoint as constant or
+  as unconstrained is settled by the trial below, before the first whole run. No timing
+  exception is added for the spare cells.
+
+Figures
+~~~~~~~
+
+Spare cells are not logic: the lane count and the cell estimate don't change, and the
+outline keeps its 56% at synthesis, which counts the function alone. Every figure that the
+documents give for the function (placed cells, hold buffers, SLVT share, utilization)
+leaves the spare cells out, and gives them apart. The standard-cell area target of release
+1.3 includes them, as sign-off's cell area does.
+
+Checks
+~~~~~~
+
+* Before the first whole run, ``equiv``, ``rtl`` and ``structure`` are tried on the placed
+  database with spare cells, each in a ``signoff run --only`` with its own ``--out``, and
+  ``constrained`` in ``signoff run --early`` on it (a whole run's ``constrained`` needs
+  routed parasitics).
+* ``make check-spares``, part of ``make checks``, reads the signed-off database and fails
+  unless: the count of each kind equals the group list's times the mix, with no spare
+  resized; spare cells are at least 1.5% of the function's placed cells; every kind lies
+  within 25 um of every point of the rows; every spare cell is fixed and dont-touch; every
+  gate input and flop ``D`` is on a tie net of its own group; every gate output is open;
+  each flop's ``CLK`` is on its clock's tree, ``SE`` on the ``scan_en`` tree, and ``QN``
+  reaches only scan inputs; and no tie net reaches a pin outside the spare cells. Bad
+  databases (a spare moved out of its group, freed, resized, tied to a function net or
+  loaded) make it fail.

@@ -382,6 +382,7 @@ These flops keep running during a pause:
 * every synchronizer, and the whole hclk domain
 * each SRAM wrapper's read-pending and hold-valid flags, and its hold register, whose own
   clock gate opens only when a read completes on a freeze edge
+* the spare flops (*Floorplan*, Spare cells), which load 0 and feed only the scan chains
 
 A read that completes on the freeze edge is kept in its wrapper's hold register and is
 taken into the capture register on the first edge after the freeze, ahead of any new read,

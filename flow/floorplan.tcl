@@ -171,6 +171,10 @@ replace_scan_flops
 # POWER GRID
 source flow/pdn.tcl
 
+# SPARE CELLS
+source flow/spares.tcl
+insert_spare_cells $report_dir/spare_cells.txt
+
 # REPORT
 set core_area [expr {$core_width * $core_height}]
 set report [open $report_dir/floorplan.txt w]

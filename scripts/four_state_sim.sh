@@ -3,9 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${NETLIST:-build/flow/1_synth.v}
-# Release 1.2 runs release 1.2's bench (the patched copy) with PATHS_REGISTER defined
 bench=${FOUR_STATE_BENCH:-tb/four_state_tb.v}
-defines=${FOUR_STATE_DEFINES:-}
+defines=${FOUR_STATE_DEFINES:--DPATHS_REGISTER}
 work=${FOUR_STATE_WORK:-build/checks/four_state}
 mkdir -p "$work"
 started=$SECONDS

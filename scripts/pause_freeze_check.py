@@ -426,8 +426,9 @@ def phase_latencies(path, episodes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/flow/7_eco.v")
-    parser.add_argument("--bench", default="tb", help="folder of the testbench (release 1.2's patched copy)")
-    parser.add_argument("--define", action="append", default=[], help="a define of the testbench")
+    parser.add_argument("--bench", default="tb", help="folder of the testbench")
+    parser.add_argument("--define", action="append", default=None,
+                        help="a define of the testbench (default PATHS_REGISTER, as in design.json)")
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--vcd", help="judge this dump instead of simulating")
     parser.add_argument("--work", default="build/checks/pause_freeze")
@@ -450,7 +451,8 @@ def main():
         vcd, cycles = arguments.vcd, None
     else:
         simulated = simulate(arguments.netlist, arguments.seed, arguments.work, verdict,
-                             arguments.bench, arguments.define)
+                             arguments.bench,
+                             ["PATHS_REGISTER"] if arguments.define is None else arguments.define)
         if simulated is None:
             finish()
         vcd, cycles = simulated

@@ -95,9 +95,11 @@ module = "tone_reader"
 text = ["default: read_select"]
 reason = "the sequencer issues pass sources 0 to 5 only (four station banks, two residual banks)"
 
-# RELEASE 1.1 TARGETS
-# Against release 1.0 (commit 582f18b): 80.2 mW, 8.7 mW of clock network, 11,233 um2 of
-# cells, setup +7.2 ps at SS, hold +2.2 ps at FF, insertion 338 ps, port registers 44.3 ps.
+# RELEASE 1.3 TARGETS
+# Against release 1.2 (commit 015c368): 75.2 mW, 3.8 mW of clock network, 10,344 um2 of
+# cells, setup +33.8 ps at SS, hold +7.2 ps at FF, insertion 228.0 ps, port registers
+# 26.8 ps, static drop 2.59%. The cell area includes the spare cells. Hold buffers, the
+# spare cells and the SLVT share are the project's own checks.
 [[goal]]
 figure = "power_mw"
 max = 79.0
@@ -130,3 +132,18 @@ max = 0.250
 [[goal]]
 figure = "port_skew_ns"
 max = 0.0396
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 3.0
+
+# The four-station round keeps release 1.2's cycle counts.
+[[goal]]
+figure = "bench_round_cycles"
+min = 76602
+max = 76602
+
+[[goal]]
+figure = "bench_single_path_round_cycles"
+min = 38148
+max = 38148
