@@ -387,8 +387,10 @@ findings and what was done about them:
      - Dont-touch dropped on the spare flops in the tree stage and never restored, so later
        repair could resize them.
      - medium
-     - The tree stage marks them again before its timing repair. The check holds every spare
-       fixed, dont-touch and of its mix master.
+     - The flops are left without dont-touch: in the first tree stage run, hold repair
+       stopped with RSZ-3009 on a dont-touch spare flop's ``SI``. Every scan flop master is
+       dont-use in the flow, so no repair can resize them. The check holds every spare fixed
+       and of its mix master, and the gates, ties and tie nets dont-touch.
      - ``make check-spares`` on the signed-off database
    * - S6
      - Spare ``clk`` flops on free-running leaves grow the tree, and the tree's figures

@@ -351,9 +351,10 @@ Placement and keeping
   ``spare_<group>_hclk_flop_<index>``), and is found by the prefix ``spare_``. Its tie nets
   are ``spare_<group>_tie_<index>``.
 * The gates, ties and tie nets are dont-touch from the start, so resizing, buffering,
-  timing and hold repair leave them alone. The flops are dont-touch from the placement
-  stage's stitching on. The tree stage frees them while it moves their clock pins (a
-  dont-touch flop stops the tree builder) and marks them again before its timing repair.
+  timing and hold repair leave them alone. The flops are not dont-touch: the tree stage
+  must move their clock pins, and hold repair must be able to put a delay cell ahead of
+  their ``SI``. Repair can't resize them, since every scan flop master is dont-use in the
+  flow, and they are fixed in place.
 * Fill and taps go around them as around any other cell.
 
 Ties, flops and scan
@@ -405,7 +406,8 @@ Checks
 * ``make check-spares``, part of ``make checks``, reads the signed-off database and fails
   unless: the count of each kind equals the group list's times the mix, with no spare
   resized; spare cells are at least 1.5% of the function's placed cells; every kind lies
-  within 25 um of every point of the rows; every spare cell is fixed and dont-touch; every
+  within 25 um of every point of the rows; every spare cell is fixed and of its mix master,
+and every gate, tie and tie net dont-touch; every
   gate input and flop ``D`` is on a tie net of its own group; every gate output is open;
   each flop's ``CLK`` is on its clock's tree, ``SE`` on the ``scan_en`` tree, and ``QN``
   reaches only scan inputs; and no tie net reaches a pin outside the spare cells. Bad

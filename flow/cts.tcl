@@ -1,8 +1,6 @@
 source flow/setup.tcl
 load_stage $build_dir/3_place.odb
 set block [ord::get_db_block]
-source flow/spares.tcl
-keep_spare_flops 0
 
 # HCLK TREE
 # The register file's clock has neither gates nor macros, so the tree builder serves it.
@@ -475,8 +473,6 @@ close $balance_report
 detailed_placement
 
 # TIMING REPAIR
-keep_spare_flops 1
-
 # The port budgets count from the registers' mean clock arrival once the tree stands, so
 # the SDC is read again before the repair.
 read_constraints 1

@@ -90,8 +90,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 stitch_scan_chains 8 $report_dir/scan_chains.txt
-source flow/spares.tcl
-keep_spare_flops 1
 
 # REPAIR
 estimate_parasitics -placement

@@ -54,13 +54,6 @@ proc spare_instances {} {
   return $found
 }
 
-# The tree stage must move the flops' clock pins, which a dont-touch flop refuses.
-proc keep_spare_flops {keep} {
-  foreach inst [spare_instances] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { $inst setDoNotTouch $keep }
-  }
-}
-
 # KEEP-OUTS
 # Macros with their halos, the pin register strips and the repeater boxes, in um
 proc spare_keepouts {} {
