@@ -197,6 +197,25 @@ checks: check-floorplan
 coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage --out build/signoff/coverage -j $(THREADS)
 
+# UNIT TESTBENCHES
+# Every unit testbench of tb/unit, each in a build folder of its own under build/units. The
+# detector, canceller and path search runners take their folder from OUT and lane counts as
+# arguments, the others their folder as argument.
+UNIT_RUNNERS := register_file sequencer ingest stream detector canceller path_search
+.PHONY: units
+units:
+	status=0; \
+	for unit in $(UNIT_RUNNERS); do \
+		runner=tb/unit/run_$${unit}_unit.sh; \
+		test -f $$runner || runner=tb/unit/run_$${unit}_units.sh; \
+		folder=$$PWD/build/units/$$unit; \
+		mkdir -p $$folder; \
+		case $$unit in detector|canceller|path_search) argument= ;; *) argument=$$folder ;; esac; \
+		if OUT=$$folder sh $$runner $$argument > build/units/$$unit.log 2>&1; then echo "PASS $$unit"; \
+		else echo "FAIL $$unit (build/units/$$unit.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
 # PAUSE PHASES
 # The randomized pause run on the RTL, with its pauses counted by the sequencer's phase
 .PHONY: pause-phases

@@ -38,6 +38,9 @@ step cases_paths python3 tests/cases/check_cases.py tests/cases/paths
 step signoff_sources signoff run signoff/ranging_estimator.toml -j "$threads" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
 
+# UNIT TESTBENCHES
+step units make units
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make THREADS="$threads" ci-place
 

@@ -11,6 +11,8 @@ KIND_OURS = 0
 KIND_OTHER = 1
 KIND_IDLE = 2
 
+REGISTER_ADDRESSES = [0x008, 0x00C] + list(range(0x010, 0x024, 4)) + list(range(0x040, 0x080, 4))
+
 
 def pack(kind, write=0, size=2, addr=0, wdata=0, error=0, check=0, rdata=0, wait=0):
     word = kind << 124
@@ -26,7 +28,7 @@ def pack(kind, write=0, size=2, addr=0, wdata=0, error=0, check=0, rdata=0, wait
 
 
 def mapped_config(address):
-    if address in (0x008, 0x00C):
+    if address in (0x008, 0x00C, 0x020):
         return True
     if 0x010 <= address < 0x020:
         return True
@@ -42,6 +44,8 @@ def read_value(regs, address):
         return regs.threshold
     if 0x010 <= address < 0x020:
         return regs.window[(address - 0x010) >> 2]
+    if address == 0x020:
+        return regs.paths
     if 0x040 <= address < 0x080:
         station = (address - 0x040) >> 4
         other = ((address - 0x040) >> 2) & 3
@@ -61,13 +65,14 @@ def cfg_vector(regs):
                 continue
             entry = 3 * station + (other if other < station else other - 1)
             vector |= (regs.coupling[station][other] & 0xFFFFFFFF) << (76 + 32 * entry)
+    vector |= (regs.paths & 3) << 460
     return vector
 
 
 def random_address(rng):
     choice = rng.random()
     if choice < 0.6:
-        return rng.choice([0x008, 0x00C] + list(range(0x010, 0x020, 4)) + list(range(0x040, 0x080, 4)))
+        return rng.choice(REGISTER_ADDRESSES)
     if choice < 0.8:
         return rng.randrange(0, 0x1000, 4)
     return rng.randrange(0, 0x1000)
@@ -84,8 +89,11 @@ def main():
     regs = model.RegisterFile()
     lines = []
 
+    # PATHS comes out of reset at 3
+    lines.append(pack(KIND_OURS, addr=0x020, check=1, rdata=read_value(regs, 0x020)))
+
     # Fill every register first so that later reads see non-zero values
-    for address in [0x008, 0x00C] + list(range(0x010, 0x020, 4)) + list(range(0x040, 0x080, 4)):
+    for address in REGISTER_ADDRESSES:
         data = rng.getrandbits(32)
         regs.write(address, data)
         lines.append(pack(KIND_OURS, write=1, addr=address, wdata=data))

@@ -18,12 +18,13 @@ def pack_pass(source, update, dest, delays):
     return '%068x' % word
 
 
-def pack_cfg(rng, mask, windows):
+def pack_cfg(rng, mask, windows, paths):
     vector = mask
     vector |= rng.getrandbits(32) << 4
     for station, window in enumerate(windows):
         vector |= (window & 0x3FF) << (36 + 10 * station)
     vector |= rng.getrandbits(384) << 76
+    vector |= paths << 460
     return vector
 
 
@@ -36,9 +37,9 @@ def fine_source(station, path, first_round):
     return [None, 4, 5, 4][path], 0, 0
 
 
-def make_round(rng, mask, lanes):
+def make_round(rng, mask, paths, lanes):
     windows = [rng.choice([-512, 511, rng.randrange(-512, 512)]) for _ in range(4)]
-    cfg = pack_cfg(rng, mask, windows)
+    cfg = pack_cfg(rng, mask, windows, paths)
     stations = [s for s in range(4) if mask >> s & 1]
     passes = []
     candidates = []
@@ -49,7 +50,7 @@ def make_round(rng, mask, lanes):
                       for lane in range(lanes)]
             passes.append(pack_pass(station, 0, 0, delays))
     for station in stations:
-        for path in range(4):
+        for path in range(paths + 1):
             rounds = rng.randrange(1, 4)
             for index in range(rounds):
                 base = rng.getrandbits(16)
@@ -69,11 +70,12 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed + args.lanes)
-    masks = [0b1111, 0b0101, 0b0000, 0b1000]
+    masks = [0b1111, 0b0101, 0b0000, 0b1000, 0b1011]
+    paths = [3, 1, 2, 0, 2]
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, 'rounds.hex'), 'w') as header:
         for number, mask in enumerate(masks):
-            cfg, passes, candidates = make_round(rng, mask, args.lanes)
+            cfg, passes, candidates = make_round(rng, mask, paths[number], args.lanes)
             header.write('%0116x%04x%04x\n' % (cfg, len(passes), len(candidates)))
             with open(os.path.join(args.out, 'round%d_passes.hex' % number), 'w') as handle:
                 handle.write(''.join(line + '\n' for line in passes) or '0\n')

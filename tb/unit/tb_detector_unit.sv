@@ -55,7 +55,7 @@ module tb_detector_unit;
   endtask
 
   // UNIT
-  logic [459:0] shadow = '0;
+  logic [461:0] shadow = '0;
   logic         path_done = 1'b0;
   logic [15:0]  path_delay = '0;
   logic [47:0]  path_amplitude = '0;
@@ -138,15 +138,17 @@ module tb_detector_unit;
     return records[index * RECORD_WORDS + offset];
   endfunction
 
-  // Sends the four paths of a record. With abort_after >= 0 the round is aborted that many
-  // cycles after the fourth path_done, and the result is expected only if it was in the
+  // Sends the paths of a record up to its last path, so that the unit still holds the
+  // paths above it from earlier records. With abort_after >= 0 the round is aborted that
+  // many cycles after the last path_done, and the result is expected only if it was in the
   // FIFO by then.
   task automatic send_record(int index, int abort_after, bit wait_idle);
     logic [63:0] head;
     logic [63:0] path;
     head = record_word(index, 0);
     shadow[4 + 8 * head[1:0] +: 8] = head[15:8];
-    for (int j = 0; j < 4; j++) begin
+    shadow[461:460] = head[17:16];
+    for (int j = 0; j <= int'(head[17:16]); j++) begin
       run_edges(3 + $urandom % 12);
       path = record_word(index, 1 + j);
       path_station   = head[1:0];
@@ -158,7 +160,7 @@ module tb_detector_unit;
       path_done = 1'b0;
     end
     if (!detector_busy) begin
-      $display("ERROR record %0d: detector_busy low after the fourth path_done", index);
+      $display("ERROR record %0d: detector_busy low after the last path_done", index);
       errors++;
     end
     if (abort_after >= 0) begin
@@ -192,7 +194,7 @@ module tb_detector_unit;
     int next;
     int waited;
     total = int'(record_count[0]);
-    if (total < 120)
+    if (total < 160)
       errors++;
     shadow[3:0] = 4'hF;
     run_edges(4);
@@ -208,8 +210,16 @@ module tb_detector_unit;
     // A stalled sink fills the port register and the FIFO, after which the sixth result
     // keeps the detector busy until there is room.
     sink_mode = 0;
-    while (expected.size() != 0)
+    waited = 0;
+    while (expected.size() != 0 && waited < 2000) begin
       run_edge();
+      waited++;
+    end
+    if (expected.size() != 0) begin
+      $display("ERROR %0d results not sent before the stall", expected.size());
+      errors++;
+      expected.delete();
+    end
     sink_mode = 2;
     run_edges(4);
     for (int k = 0; k < 5; k++)
@@ -293,6 +303,12 @@ module tb_detector_unit;
                paused_transfers);
     else
       $display("FAIL detector: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL detector: timeout, %0d errors, %0d results never sent", errors, expected.size());
     $finish;
   end
 

@@ -20,7 +20,7 @@ module tb_register_file_unit;
   wire         hreadyout;
   wire         hresp;
   wire [31:0]  hrdata;
-  wire [459:0] cfg;
+  wire [461:0] cfg;
   wire         start_req;
   reg          start_ack = 1'b0;
   reg          core_reset = 1'b1;
@@ -214,7 +214,7 @@ module tb_register_file_unit;
     end
   endtask
 
-  task automatic expect_cfg(input [459:0] value, input string where);
+  task automatic expect_cfg(input [461:0] value, input string where);
     checks = checks + 1;
     if (cfg !== value)
       fail($sformatf("cfg differs %s", where));
@@ -238,10 +238,13 @@ module tb_register_file_unit;
   end
 
   // TEST SEQUENCE
+  // Both resets clear every configuration register to 0 except PATHS, which clears to 3.
+  localparam [461:0] CLEARED_CFG = {2'd3, 460'd0};
+
   reg [127:0] vectors [0:MAX_TRANSFERS-1];
   reg [31:0]  vector_count [0:0];
-  reg [459:0] expected_cfg [0:0];
-  reg [459:0] saved_cfg;
+  reg [461:0] expected_cfg [0:0];
+  reg [461:0] saved_cfg;
   reg [31:0]  status;
   string      vector_dir;
   integer     index;
@@ -256,7 +259,7 @@ module tb_register_file_unit;
 
     // Both resets, and a transfer in the first cycle after hresetn is released
     hclk_cycles(6);
-    expect_cfg(460'd0, "after both resets");
+    expect_cfg(CLEARED_CFG, "after both resets");
     core_reset = 1'b0;
     hclk_cycles(4);
     @(negedge hclk);
@@ -287,10 +290,13 @@ module tb_register_file_unit;
     add_write(12'h000, 32'h1, 1'b1);
     add_write(12'h000, 32'h0, 1'b1);
     add_write(12'h044, 32'h1234_5678, 1'b1);
+    add_write(12'h020, ~{30'd0, saved_cfg[461:460]}, 1'b1);
     add_write(12'h040, 32'h1234_5678, 1'b0);
+    add_write(12'h024, 32'h1234_5678, 1'b0);
     add_write(12'h200, 32'h1234_5678, 1'b0);
     add_write(12'h004, 32'h0, 1'b0);
     add_read(12'h008, 1'b1, {28'd0, saved_cfg[3:0]});
+    add_read(12'h020, 1'b1, {30'd0, saved_cfg[461:460]});
     run_list();
     expect_cfg(saved_cfg, "after refused writes");
     checks = checks + 1;
@@ -335,6 +341,7 @@ module tb_register_file_unit;
     add_read(12'h004, 1'b1, 32'h0000_0001);
     add_write(12'h000, 32'h1, 1'b1);
     add_write(12'h00C, 32'hFFFF_FFFF, 1'b1);
+    add_write(12'h020, ~{30'd0, saved_cfg[461:460]}, 1'b1);
     run_list();
     expect_cfg(saved_cfg, "after a fabric reset alone");
     checks = checks + 1;
@@ -392,10 +399,11 @@ module tb_register_file_unit;
     @(negedge hclk);
     hresetn = 1'b0;
     hclk_cycles(5);
-    expect_cfg(460'd0, "after both resets");
+    expect_cfg(CLEARED_CFG, "after both resets");
     @(negedge hclk);
     hresetn = 1'b1;
     clear_list();
+    add_read(12'h020, 1'b1, 32'h0000_0003);
     add_write(12'h010, 32'h0000_03FF, 1'b0);
     add_read(12'h010, 1'b1, 32'h0000_03FF);
     add_read(12'h004, 1'b1, 32'h0000_0006);
@@ -405,6 +413,16 @@ module tb_register_file_unit;
     clear_list();
     add_read(12'h004, 1'b1, 32'h0000_0004);
     run_list();
+
+    // PATHS keeps bits 1..0 alone
+    saved_cfg = cfg;
+    for (index = 0; index < 4; index = index + 1) begin
+      clear_list();
+      add_write(12'h020, ($urandom & 32'hFFFF_FFFC) | index, 1'b0);
+      add_read(12'h020, 1'b1, index);
+      run_list();
+      expect_cfg({index[1:0], saved_cfg[459:0]}, "after a PATHS write");
+    end
 
     $display("register_file: %0d passed, %0d failed", checks - errors, errors);
     $finish;

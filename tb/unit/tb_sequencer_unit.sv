@@ -13,12 +13,12 @@ module tb_sequencer_unit #(
   reg          rst_n = 1'b0;
   reg          pause = 1'b0;
   reg          start_req = 1'b0;
-  reg  [459:0] cfg = 460'd0;
+  reg  [461:0] cfg = 462'd0;
 
   wire         run_core;
   wire [2:0]   run_bank;
   wire         start_ack;
-  wire [459:0] shadow;
+  wire [461:0] shadow;
   wire         ingest_start;
   reg          ingest_done = 1'b0;
   wire         coarse_start;
@@ -92,15 +92,17 @@ module tb_sequencer_unit #(
   );
 
   // VECTORS
+  localparam integer ROUNDS = 5;
   localparam integer MAX_PASSES = 512;
   localparam integer COARSE_PASSES = (32 + LANES - 1) / LANES;
   localparam integer TONES = 996;
   localparam integer READY_LEAD = 12;    // pass_ready rises this many tones before the end
   localparam integer READ_LATENCY = 7;   // pass_start to first tone at the lanes
 
-  reg [495:0] rounds [0:3];
+  reg [495:0] rounds [0:ROUNDS-1];
   reg [271:0] passes [0:MAX_PASSES-1];
   reg [36:0]  candidates [0:MAX_PASSES-1];
+  reg [1:0]   last_path = 2'd3;
   integer     pass_count = 0;
   integer     candidate_count = 0;
   integer     errors = 0;
@@ -276,8 +278,8 @@ module tb_sequencer_unit #(
           cancel_done <= 1'b1;
       end
 
-      // busy rises one to three cycles after the fourth path_done
-      if (path_done && path_number == 2'd3) begin
+      // busy rises one to three cycles after the last path_done
+      if (path_done && path_number == last_path) begin
         busy_delay = $urandom_range(2);
         busy_wait = 2 + $urandom_range(30);
       end else if (busy_delay > 0) begin
@@ -357,7 +359,7 @@ module tb_sequencer_unit #(
         fine_pending <= 1'b0;
         if (path_last) begin
           path_done <= 1'b1;
-          if (expected_path == 2'd3) begin
+          if (expected_path == last_path) begin
             expected_path    <= 2'd0;
             expected_station <= first_in(round_mask, expected_station);
           end else begin
@@ -398,34 +400,21 @@ module tb_sequencer_unit #(
   end
 
   // ROUND CONTROL
-  reg [459:0] captured_cfg;
+  reg [461:0] captured_cfg;
   string      vector_dir;
   integer     number;
   integer     cycles;
+  integer     stations;
+  integer     shadow_changes;
 
   task automatic load_round(input integer index);
-    case (index)
-      0: begin
-        $readmemh({vector_dir, "/round0_passes.hex"}, passes);
-        $readmemh({vector_dir, "/round0_candidates.hex"}, candidates);
-      end
-      1: begin
-        $readmemh({vector_dir, "/round1_passes.hex"}, passes);
-        $readmemh({vector_dir, "/round1_candidates.hex"}, candidates);
-      end
-      2: begin
-        $readmemh({vector_dir, "/round2_passes.hex"}, passes);
-        $readmemh({vector_dir, "/round2_candidates.hex"}, candidates);
-      end
-      default: begin
-        $readmemh({vector_dir, "/round3_passes.hex"}, passes);
-        $readmemh({vector_dir, "/round3_candidates.hex"}, candidates);
-      end
-    endcase
-    cfg             = rounds[index][491:32];
+    $readmemh($sformatf("%s/round%0d_passes.hex", vector_dir, index), passes);
+    $readmemh($sformatf("%s/round%0d_candidates.hex", vector_dir, index), candidates);
+    cfg             = rounds[index][493:32];
     pass_count      = rounds[index][31:16];
     candidate_count = rounds[index][15:0];
     round_mask      = cfg[3:0];
+    last_path       = cfg[461:460];
     coarse_expected = COARSE_PASSES * (cfg[0] + cfg[1] + cfg[2] + cfg[3]);
   endtask
 
@@ -460,13 +449,16 @@ module tb_sequencer_unit #(
 
   task automatic finish_round(input integer index);
     cycles = 0;
+    shadow_changes = 0;
     while (start_ack && cycles < 400000) begin
       @(posedge clk);
       cycles = cycles + 1;
       if (shadow !== captured_cfg && start_ack)
-        fail("shadow changed during the round");
+        shadow_changes = shadow_changes + 1;
     end
-    checks = checks + 1;
+    checks = checks + 2;
+    if (shadow_changes != 0)
+      fail($sformatf("round %0d: shadow changed in %0d cycles", index, shadow_changes));
     if (start_ack)
       fail($sformatf("round %0d did not end", index));
     if (accepted_index != pass_count || stream_index != pass_count)
@@ -481,11 +473,11 @@ module tb_sequencer_unit #(
       fail("ingest_start or coarse_start not exactly once");
     if (round_mask == 4'd0 && (ingest_starts != 0 || coarse_starts != 0 || pass_count != 0))
       fail("an empty round did something");
-    if (path_starts != 4 * (round_mask[0] + round_mask[1] + round_mask[2] + round_mask[3])
-        || update_starts != 3 * (round_mask[0] + round_mask[1] + round_mask[2] + round_mask[3]))
+    stations = round_mask[0] + round_mask[1] + round_mask[2] + round_mask[3];
+    if (path_starts != (last_path + 1) * stations || update_starts != last_path * stations)
       fail("path_start or update_start count");
-    $display("round %0d: mask %b, %0d passes, %0d cycles", index, round_mask, accepted_index,
-             cycles);
+    $display("round %0d: mask %b, paths %0d, %0d passes, %0d cycles", index, round_mask,
+             last_path + 1, accepted_index, cycles);
   endtask
 
   initial begin
@@ -517,7 +509,7 @@ module tb_sequencer_unit #(
     repeat (5) @(posedge clk);
 
     // Full round without pauses, then with pauses
-    for (number = 0; number < 4; number = number + 1) begin
+    for (number = 0; number < ROUNDS; number = number + 1) begin
       load_round(number);
       reset_counters();
       pause_on = (number != 0);
