@@ -416,26 +416,17 @@ the good ones (``VIEWS_DIR=build/checks/views_bad``):
 Run times on the routed database with four threads: 2 s for the LEF and Liberty, 35 s
 for each netlist mode, 5 s for the GDS.
 
-ECO paths
----------
+Spare cells
+-----------
 
-Release 1.2 is release 1.1 with the ECO paths (:doc:`eco_paths`). ``make checks-paths``
-runs every check above again on the ECO's own inputs: the floorplan check on its database
-with its chain list, the pause freeze and scan shift checks on its netlist
-(``build/eco_paths/flow/7_eco.v``) and chain list, the four-state check on that netlist
-and on the resynthesized patched RTL, the four layout checks on its database and SPEF, and
-the view read-back on its views (``FLOW_BUILD=build/eco_paths/flow``). The four-state check
-runs release 1.2's copy of its bench (``eco/paths/tb.patch``) with ``PATHS_REGISTER``
-defined, which also reads ``PATHS`` right after the resets and wants 3 with every bit known
-(``paths_after_reset``). On release 1.1's netlist that bench fails as it should (``PATHS
-00000000 after the resets``). Two more checks belong to the ECO.
+``make check-spares`` reads the ECO stage's database and holds the spare cells to the plan
+(*Floorplan*, Spare cells): the count of each kind against the floorplan stage's group list
+and the mix, with no spare resized; the spare share of the function's placed cells (at
+least 1.5%); the largest distance from the rows to each kind (at most 25 um); fixed
+placement, and dont-touch on the gates, ties and tie nets; every gate input and flop ``D``
+on a tie net of its own group; open gate outputs; each flop's ``CLK`` on its clock's tree,
+``SE`` on the ``scan_en`` tree and ``QN`` reaching only scan inputs; and no tie net reaching
+a pin outside the spare cells. ``tests/cases/spares`` plants one fault at a time in a copy
+of a database (a spare freed, resized, tied to a function net, loaded or missing), and the
+check fails on each.
 
-* ``scripts/eco_patch.py`` proves the patched netlist equal to the resynthesized patched
-  RTL at every flop input, clock gate input, macro input and output port before the ECO
-  stage uses it, and stops the stage otherwise. It was seen to fail while it was written:
-  with dead cells counted wrongly, the patched netlist lost the driver of a clock gate
-  enable (``u_detector.g_path[3].u_magnitude_gate``), and the script ended with one
-  unproved endpoint and status 1.
-* ``scripts/eco_frozen_except.py --check`` compares the ``[frozen]`` exceptions of
-  ``signoff/ranging_estimator_paths.toml`` with the cells that the build's patch removes.
-  With one removed cell renamed in a copy of the patch it fails and names the file.

@@ -233,7 +233,9 @@ ECO paths review
 
 The plan of the ECO of release 1.2 (:doc:`eco_paths`) was reviewed by a reader who had
 only the requirements, the specification and the plan, and whose task was to break it.
-The findings and what became of them:
+The findings and what became of them. The ECO's configuration, patches and checks named
+here were retired when release 1.3 folded the change into the sources; release 1.2's
+commit keeps them.
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,9 @@ Release 1.2 is release 1.1 with one functional change, the path count (*Specific
 Path count, and the ``PATHS`` register in *Interface*). The change is made as an ECO on the
 routed database that release 1.1 signed off (``7_eco.odb``), and the frozen design is left
 as it is. This note is the plan of that ECO. What the runs gave is in the run record of
-ECO paths.
+ECO paths. Release 1.3 folded the change into the RTL and testbench and rebuilt the block
+from synthesis, so the patches, configuration and make targets named here are in release
+1.2's commit only.
 
 RTL change
 ----------
