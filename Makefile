@@ -258,6 +258,17 @@ check-timing-report: $(BUILD)/7_eco.odb | $(LIBERTY)
 
 checks: check-vt check-utilization check-clock-tree check-timing-report
 
+# SPARE CELLS
+# The check on the database, and on damaged copies of it, each of which it must fail
+.PHONY: check-spares check-spares-faults
+check-spares: $(BUILD)/7_eco.odb
+	$(LAYOUT_CHECK) scripts/check_spares.tcl
+
+check-spares-faults: $(BUILD)/7_eco.odb
+	tests/cases/spares/run_faults.sh $(BUILD)/7_eco.odb build/checks/spare_faults
+
+checks: check-spares check-spares-faults
+
 # HAND-OFF VIEWS
 # Each view read back by the tools, against the database after the ECO stage
 .PHONY: check-views

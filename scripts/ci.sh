@@ -50,6 +50,7 @@ step signoff_early signoff run signoff/ranging_estimator.toml -j "$threads" \
 
 # FLOORPLAN AND SCAN TARGETS
 step floorplan_targets make check-floorplan
+step spare_cells env FINAL_ODB=build/flow/3_place.odb openroad -exit -no_init scripts/check_spares.tcl
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
