@@ -258,6 +258,15 @@ check-timing-report: $(BUILD)/7_eco.odb | $(LIBERTY)
 
 checks: check-vt check-utilization check-clock-tree check-timing-report
 
+# OUTLINE AND PINS
+# Die, core and every signal pin's edge, place and layer against release 1.2's, whose list
+# scripts/pin_list.tcl wrote from its database into tests/fixtures
+.PHONY: check-pins
+check-pins: $(BUILD)/7_eco.odb
+	PIN_FIXTURE=tests/fixtures/pins_release_1.2.txt $(LAYOUT_CHECK) scripts/pin_list.tcl
+
+checks: check-pins
+
 # SPARE CELLS
 # The check on the database, and on damaged copies of it, each of which it must fail
 .PHONY: check-spares check-spares-faults
@@ -288,6 +297,11 @@ pin-table: views | $(LIBERTY)
 .PHONY: picture
 picture: $(BUILD)/7_eco.odb
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_picture.tcl
+
+# The same database with the spare cells highlighted, for runs/spare_cells.png
+.PHONY: spare-picture
+spare-picture: $(BUILD)/7_eco.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/spare_picture.tcl
 
 timing-excerpt:
 	python3 scripts/broadcast_pause_excerpt.py --update runs/broadcast_pause_timing.rst

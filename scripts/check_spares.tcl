@@ -533,4 +533,48 @@ foreach inst $spares {
 verdict gate_nets [expr {[llength $shared] == 0}] \
   "$gate_pins connected spare gate pins, [llength $shared] on a net of the function[examples $shared]"
 
+# CELLS SERVING ONLY SPARES
+# Repeaters whose every load, through further repeaters, is a spare flop: the clock tree's
+# leaves, branches and heads above spare flops only, and hold buffers ahead of their SI.
+# They are figures to give apart from the function's, not a verdict.
+set serves [dict create]
+proc serves_spares {inst} {
+  global serves spare_prefix
+  set name [$inst getName]
+  if {[dict exists $serves $name]} { return [dict get $serves $name] }
+  dict set serves $name 0
+  set only 1
+  set any 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { set only 0; continue }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      incr any
+      if {[string match "${spare_prefix}*" [$other getName]]} continue
+      if {![regexp {^(BUF|INV|HB)} [[$other getMaster] getName]] || ![serves_spares $other]} { set only 0 }
+    }
+  }
+  set result [expr {$only && $any}]
+  dict set serves $name $result
+  return $result
+}
+set serving_clock 0
+set serving_other 0
+foreach inst [$block getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]]} continue
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+  if {![serves_spares $inst]} continue
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set clock 0
+  foreach load [[$output getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "CLK"} { set clock 1 }
+  }
+  if {$clock || [string match clk* [$inst getName]]} { incr serving_clock } else { incr serving_other }
+}
+puts [format "INFO %-*s %d clock tree cells and %d other repeaters drive spare flops only" \
+  $name_width serving $serving_clock $serving_other]
+
 finish
