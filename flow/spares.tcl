@@ -316,6 +316,8 @@ proc spare_group {index x y rows taken_name boxes} {
   }
 
   # KEEPING
+  # global_connect passes over dont-touch cells, so the supply pins are joined first.
+  global_connect
   foreach entry $instances {
     lassign $entry kind inst
     $inst setPlacementStatus LOCKED

@@ -320,6 +320,21 @@ verdict fixed [expr {[llength $loose] == 0}] [format "%d of %d spare cells fixed
   [expr {[llength $spares] - [llength $loose]}] [llength $spares] [dict get $statuses LOCKED] \
   [dict get $statuses FIRM] [examples $loose]]
 
+# SUPPLIES
+set supply_pins 0
+set unpowered {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} { lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+verdict supplies [expr {$supply_pins > 0 && [llength $unpowered] == 0}] \
+  "$supply_pins supply pins, [llength $unpowered] on no supply net of their kind[examples $unpowered]"
+
 set loose_nets {}
 dict for {net_name net} $tie_nets {
   if {![$net isDoNotTouch]} { lappend loose_nets $net_name }

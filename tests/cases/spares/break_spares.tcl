@@ -142,6 +142,11 @@ switch $fault {
     [spare oai21_0] setDoNotTouch 0
     [[output_pin [first_tie]] getNet] setDoNotTouch 0
   }
+  unpowered {
+    set inst [spare nor2_0]
+    $inst setDoNotTouch 0
+    [$inst findITerm VDD] disconnect
+  }
   default { error "unknown SPARE_FAULT $fault" }
 }
 

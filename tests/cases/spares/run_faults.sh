@@ -22,6 +22,7 @@ declare -A expected=(
   [floating_input]="tied_inputs"
   [wrong_clock]="flop_clocks"
   [touchable]="dont_touch"
+  [unpowered]="supplies"
 )
 
 # DAMAGED COPIES
