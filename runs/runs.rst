@@ -45,6 +45,13 @@ ECO paths, run 4       eco         68,475                                       
 final, 105db8e         final       68,392    +32.5       0           +1.9 FF   0      0 (router)   10,337
 sign-off, 105db8e      sign-off    68,394    +34.8       0           +7.2 FF          clean        10,337
 ECO paths, 105db8e     sign-off    68,475    +33.8       0           +7.2 FF          clean        10,344
+synthesis, 697ed11     synthesis   67,294                                                          9,365
+placement, 940ee30     placement   68,011    +51.9       0           -14.4 FF         not run      10,264
+clock tree, 940ee30    cts         70,401    +19.1       0           +9.7 FF          not run      10,552
+global route, 940ee30  groute      70,581    +12.8       0           +9.8 FF   0      not run      10,571
+final, 940ee30         final       70,581    +31.3       0           -1.8 FF   0      0 (router)   10,571
+ECO stage, 940ee30     eco         70,585    +30.0       0           +5.9 FF          0 (router)   10,572
+sign-off, 940ee30      sign-off    70,585    +32.2       0           +3.8 FF          clean        10,572
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
@@ -54,7 +61,8 @@ sign-off row gives its functional-mode slacks (first_full_signoff.rst).
 (3) Sign-off on the routed database of run 1 of ``closure_routed_runs.rst``, which also
 holds run 2; the clean-checkout run that is recorded has its own row and the README's
 table. (4) Detailed route stopped in its 30th iteration with 147 violations on the
-double-width clock nets (``clock_tree_redesign.rst``).
+double-width clock nets (``clock_tree_redesign.rst``). (5) The 940ee30 rows, release 1.3's
+first run with spare cells, count the 2,231 spare cells in cells and area.
 
 Records: ``synthesis_lane_count.rst``, ``placement_scan_enable.rst`` (first placement, 6),
 ``placement_bus_response.rst`` (trial placement, 8), ``placement_six_lanes.rst``, ``clock_tree_and_global_route.rst``, ``clock_tree_balance.rst``,
@@ -79,3 +87,5 @@ record of their own, ``pause_regression.rst``.
 
 The workload at ``LANES = 8`` on the RTL (52,167 cycles against 64,000) is recorded in
 ``eight_lane_round.rst``, outside the flow.
+The 697ed11 and 940ee30 rows are release 1.3's: the folded RTL's synthesis, and its first
+whole run with spare cells, in a checkout of its own (``spare_cells.rst``).

@@ -88,8 +88,70 @@ Failed attempts
 * A first grid without the clearance of the ``clk`` trunk's points and with six inverters
   a group (56 groups, 1,968 cells) was replaced after the plan's review (S10, S16).
 
+First whole run
+---------------
+
+Commit 940ee30 was built in a checkout of its own from the placed database onwards (the
+synthesis, floorplan and placement of the same commit), with eight threads: the tree stage,
+routing, final, the ECO stage and the views, then ``signoff run
+signoff/ranging_estimator.toml -j 8`` (without ``--record``) and ``make -k checks`` of
+commit 95574c3, whose flow scripts are the same.
+
+===========================  ==============  ==============  ==============  ==============
+Stage                        Cells           Setup SS        Hold FF         Area
+===========================  ==============  ==============  ==============  ==============
+clock tree (351 s)           70,401          +19.1 ps        +9.7 ps         10,552 um2
+global route (no overflow)   70,581          +12.8 ps        +9.8 ps         10,571 um2
+final (router: 0 DRC)        70,581          +31.3 ps        -1.8 ps         10,571 um2
+ECO stage (3,148 s)          70,585          +30.0 ps        +5.9 ps         10,572 um2
+sign-off                     70,585          +32.2 ps        +3.8 ps         10,572 um2
+===========================  ==============  ==============  ==============  ==============
+
+The counts include the 2,231 spare cells (236.4 um2). The function has 68,354 placed cells
+and 10,335.4 um2, and the spares are 3.26% of it. The tree has 737 leaves and 174 branches
+(709 and 167 in release 1.1); 74 tree cells and 21 hold buffers serve spare flops only
+(spare check, ``serving``). Clock power rose from 3.8 to 4.2 mW on the workload, total
+power from 75.2 to 75.7 mW. The final database missed hold by 1.8 ps on the shift path
+from ``spare_g23_flop_1`` into ``u_residual_bank_1.request_wdata[3]_reg/SI``, a spare flop
+on a free-running leaf (133.5 ps at FF) ahead of a late gated leaf (185.9 ps), and the ECO
+stage repaired it with four hold buffers. Its detailed route then stopped with DRT-1231 on
+``u_residual_updater.res_wdata\[110\]_reg/SE``; the stage could not read the escaped name,
+cleared all 69,629 routed nets and routed the whole block again (53 minutes).
+
+Sign-off gave SIGNOFF FAIL: 24 checks passed, among them ``equiv``, ``rtl``, ``structure``,
+``constrained``, ``electrical``, ``slack``, ``clocks``, ``drc``, ``lvs``, ``power``,
+``bench``, ``gatesim`` (24 of 24), ``coverage`` and ``mutants``. Four failed:
+
+* ``grid``: 4,218 supply pins of spare cells on no net. ``global_connect`` passes over
+  dont-touch cells, and the floorplan stage had marked the spare gates before any later
+  ``global_connect``. ``ir`` could not count their current and stopped, so the goal on the
+  static drop had no figure. Fixed in 8e3561e: the stage joins the supplies before marking
+  the cells, and the spare check has a ``supplies`` verdict, which fails on this database
+  (4,218 pins) and passes on the mended floorplan (4,462 pins joined).
+* ``goals``: hold at FF +3.8 ps in both modes against at least +5 ps, on ``scan_in[0]`` to
+  ``spare_g47_flop_0/SI``. A spare group stands just outside the north pin strip at the
+  scan pins and its flop starts chain 0. The ECO stage read +5.9 ps on this path with its own
+  extraction, 2.1 ps more than sign-off.
+* ``goals``: the ``clk`` port registers lie within 41.2 ps of the register mean at SS
+  (``lanes[5].u_lane.cosine_digits[6]_reg`` at 269.1 ps, mean 227.9 ps), against the goal of
+  39.6 ps and sign-off's limit of 44.6 ps. The branch of ``lanes[5].u_lane.u_table_gate``
+  ends at ``HB2xp67``, the slowest step of the branch ladder, with a mean of 300.7 ps in the
+  tree stage's estimate; the balance loop has not brought it back.
+* ``record``: the figures differ from release 1.2's record, as a new base layer must; the
+  release run writes the record.
+
+Every own check of ``make -k checks`` passed on that database: floorplan 16/16, cell models,
+pause freeze, four-state (``PATHS`` 3 after the resets), scan shift through the eight chains
+(1,458 or 1,459 flops on ``clk``, 495 on ``hclk``), SLVT share 12.7%, utilization 59.9%
+with 1,540 hold buffers, clock tree 12/12 (insertion 227.9 ps, SRAM clocks -52.9 to -37.6 ps
+from the register mean at SS), broadcast and pause timing 13/13 (tone +465.6 ps, pause
++207.2 ps of setup at SS), pins and outline unchanged against release 1.2, spare cells
+48/48 with the eleven planted faults failing, and the views read back (15, 6, 6, 5 and 4
+of 4). The supplies verdict came later, as above.
+
 Not run
 -------
 
-The whole run with the spare cells is recorded in the runs table and in the release record.
-No metal-only change has used a spare cell yet.
+The whole run after the supply fix, the two target misses above, the clean-checkout run of
+release 1.3 and its ``--release`` run are open. No metal-only change has used a spare cell
+yet.

@@ -10,37 +10,55 @@ signed delay in 1/64 sample with its amplitude.
 ![Routed layout](runs/route.png)
 
 **Signed off: release 1.2** (commit 015c368, tag `release-1.2`, `runs/release_1.2.rst`):
-`signoff run ... --release` gave SIGNOFF PASS on both configurations in the build of its
-clean-checkout run (`signoff/ranging_estimator.toml`, 29 checks passed;
-`signoff/ranging_estimator_paths.toml`, 30 checks passed, `lock`, `frozen` and `record`
-among them). Release 1.1 was commit c9c8bb8 (tag `release-1.1`), release 1.0 commit
-582f18b (tag `release-1.0`).
-**Release 1.2** is release 1.1 with the functional ECO `paths` (the `PATHS` register,
-*Specification*, Path count), made on release 1.1's signed-off database
-(`doc/eco_paths.rst`, `runs/eco_paths.rst`). Status: **SIGNOFF PASS for both
-configurations** from one clean-checkout `HOME=/tmp/cleanhome12 make signoff THREADS=8` of
-commit 105db8e with an empty `build/` (no stage reused from another run): it rebuilt release
-1.1 from its locked files (its stages byte for byte those of release 1.1's run, its record
-unchanged), signed it off with `signoff/ranging_estimator.toml --record` (28 passed),
-applied the ECO, signed that off with `signoff/ranging_estimator_paths.toml --record` (29
-passed, `frozen`, `equiv` and `rtl` among them, no undecided point) and ran every own check
-on both databases, all passing. Every target of release 1.2 is met in that run (table
-below, `runs/release_1.2.rst`). Release 1.1's testbench on release 1.2 stays a listed miss
-(Open and weak).
+`signoff run ... --release` gave SIGNOFF PASS on both of its configurations in the build
+of its clean-checkout run. Release 1.1 was commit c9c8bb8 (tag `release-1.1`), release 1.0
+commit 582f18b (tag `release-1.0`). Every figure of release 1.2 below comes from that run.
 
-Release 1.1 status: **SIGNOFF PASS** from one clean-checkout `HOME=/tmp/cleanhome make signoff THREADS=8`
-of commit 6139bd9, the first with the clock tree of release 1.1 (`signoff run ... --record`,
-28 checks passed, `lock` among them, none pending; `runs/signoff.csv` recorded from it;
-`runs/release_1.1.rst`). Its build reused the synthesis, floorplan and placement of the
-stopped run of 0c4395e, whose inputs to those stages are identical (content stamps); every
-later stage ran. Every target of release 1.1 is met in that run. In the same checkout,
-moved to commit c9c8bb8 (documents and records only), `signoff run ... --release` gave
-SIGNOFF PASS (29 checks passed; `runs/release_1.1.rst`). Release 1.0 was commit 582f18b
-(tag `release-1.0`, `runs/release_1.0.rst`). The RTL of release 1.1 is frozen at commit
-526fcb7 (`runs/rtl_freeze.rst`) and locked; release 1.2 changes it only by
-`eco/paths/rtl.patch`. The outline is a 220.752 x 147.420 um core in a
-225.936 x 150.660 um die (34,040 um2, 1.4996:1), from 9,382.4 um2 of synthesized cells and
-8,788.0 um2 of macros at 56% utilization.
+**Release 1.3 is in progress and not signed off.** It is the base-layer revision of
+release 1.2: the ECO `paths` is folded into the RTL and testbench, the block is rebuilt from
+synthesis, and spare cells are designed into the floorplan for later metal-only changes.
+Landed so far:
+
+- The fold (commit 697ed11): the RTL and testbench are release 1.2's (locked), with
+  `PATHS_REGISTER` a bench define in `design.json` and the twelve runs of release 1.2;
+  `signoff run --only lock,design,bench` passes (16 of 16 bench items, 76,602 and 38,148
+  cycles). The RTL freeze moved there (`runs/rtl_freeze.rst`). Synthesis gives 67,294 cells.
+  Coverage and mutants on the folded sources pass (100% lines and branches, survivors 6 and
+  11 as in release 1.2).
+- The unit testbenches test release 1.2's function (`make units`, seven runners, each of
+  the three changed ones failing on release 1.1's RTL).
+- The ECO configuration, patches and make targets that served only release 1.2's ECO are
+  retired; release 1.2's commit keeps them.
+- Spare cells (`doc/floorplan.rst`, Spare cells, reviewed, findings S1 to S17 in
+  `doc/design_review.rst`; `runs/spare_cells.rst`): 57 fixed groups, 2,231 cells, every kind
+  within 22.6 um of every point of the rows, made by `flow/spares.tcl` at the floorplan
+  stage. On the placed database `equiv`, `rtl` and `structure` pass, and `constrained`
+  passes in `signoff run --early`. The own check `make check-spares` (48 verdicts) passes
+  on the placed and tree-stage databases and fails on each of eleven planted faults.
+- The release 1.3 targets that sign-off measures are goals in
+  `signoff/ranging_estimator.toml`; the others are own checks (`check-utilization` for
+  hold buffers, `check-vt`, `check-spares`, `check-pins` for outline and pin order).
+
+- The first whole run with spare cells (commit 940ee30, in a checkout of its own,
+  `runs/spare_cells.rst`, rows 940ee30 of `runs/runs.rst`): SIGNOFF FAIL with 24 checks
+  passing (`equiv`, `rtl`, `slack`, `clocks`, `electrical`, `drc`, `lvs`, `gatesim` 24 of
+  24 among them) and every own check passing. It failed `grid` and `ir` because the spare
+  cells' supply pins were on no net, which commit 8e3561e mends (the spare check now fails
+  on that database); `goals` on hold at FF (+3.8 ps against +5 ps, `scan_in[0]` into a
+  spare flop that starts chain 0) and on the `clk` port register window (41.2 ps against
+  39.6 ps; sign-off's limit of 44.6 ps is met); and `record`, which the release run writes.
+  Setup +32.2 ps at SS, 75.7 mW with 4.2 mW of clock (3.8 in release 1.2), 10,572 um2 of
+  cells with the spares, 1,540 hold buffers,
+  insertion 227.9 ps.
+
+Open for release 1.3: the two target misses above, a whole run after the supply fix, the
+mended ECO stage (its summary read hold on nets without parasitics in release 1.2, and in
+the 940ee30 run it cleared every wire on a DRT-1231 whose pin name it could not read) and
+the general ECO tooling, the hand-off views and integration figures from release 1.3's
+database, the clean-checkout `make signoff` and `signoff run --release`, and the release
+record. The table below is release 1.2's.
+
+![Spare cells of the 940ee30 run](runs/spare_cells.png)
 
 Every figure of the next table comes from release 1.2's run of 105db8e (the ECO's database,
 `signoff/ranging_estimator_paths.toml`) unless the row names another. Timing through the
@@ -184,22 +202,26 @@ the project needs. The ASAP7 platform is read where it lies in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model cases of both releases, sign-off of the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), `lock`, `design` and `bench` of the ECO configuration, the flow through placement, early sign-off on the placed database and the floorplan and scan target check. Coverage and mutants of the ECO configuration run in `make signoff` |
+| `make ci` | the test command: model cases, sign-off of the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), the unit testbenches, the flow through placement, early sign-off on the placed database, the floorplan and scan target check and the spare cell check on the placed database |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views` | one flow stage each, into `build/flow/`; a stage reruns when the content of its inputs changes |
-| `make signoff` | every stage from a clean checkout: release 1.1's database and its sign-off, then the ECO `paths`, its views and its sign-off, release 1.1's testbench on the ECO's netlists, and every own check on both databases (`make checks checks-paths`) |
-| `signoff run signoff/ranging_estimator.toml --release --out build/signoff/release -j 8` | the release bars, after `make signoff`; for release 1.2 the same with `signoff/ranging_estimator_paths.toml` and its own `--out` |
+| `make signoff` | every stage from a clean checkout, `signoff run signoff/ranging_estimator.toml --record` and every own check (`make checks`) |
+| `signoff run signoff/ranging_estimator.toml --release --out build/signoff/release -j 8` | the release bars, after `make signoff` |
+| `make checks` | the own checks on the ECO stage's database: floorplan, cell models, pause freeze, four-state, scan shift, SLVT share, utilization and hold buffers, clock tree, broadcast and pause timing, views, pins and outline, spare cells and the spare check's planted faults |
+| `make units` | the unit testbenches of `tb/unit`, into `build/units/` |
 | `make coverage` | the sign-off coverage check alone, into `build/signoff/coverage/` |
 | `make check-views` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout and holds it to the ECO database |
-| `make picture` | the layout picture of the ECO stage's database (`scripts/layout_picture.tcl`), copied to `runs/route.png` |
+| `make picture`, `make spare-picture` | the layout picture of the ECO stage's database, and the same with the spare cells highlighted (`scripts/layout_picture.tcl`, `scripts/spare_picture.tcl`), copied to `runs/` by hand |
 | `make pin-table`, `make timing-excerpt` | regenerate the pin and supply tables of the integration notes and the excerpt of `runs/broadcast_pause_timing.rst` |
-| `python3 tests/cases/check_cases.py` | recomputes every committed case with the model (`tests/cases/paths` as its argument for release 1.2's) |
-| `make eco-paths-sources`, `eco-paths-synth`, `eco-paths-patch`, `eco-paths`, `eco-paths-views` | release 1.2: the patched copy under `build/eco_paths`, its synthesis, the patch on release 1.1's database (`build/flow/7_eco.odb`, or `ECO_BASE=`), the ECO stage and the views, into `build/eco_paths/flow/` |
-| `make checks-paths` | every own check on the ECO's database, netlist and views |
-| `make eco-paths-picture` | the picture of the ECO's database with the patch's cells highlighted (`runs/eco_paths.png`, copied by hand) |
-| `make release-1.1-bench-on-eco` | release 1.1's testbench, unchanged, on the patched RTL and the ECO's netlists (a listed miss, see below) |
+| `python3 tests/cases/check_cases.py` | recomputes every committed case with the model (`tests/cases/paths` as its argument for the path count cases) |
+
+Older releases are built from their own commits: `git checkout release-1.2` (or
+`release-1.1`, `release-1.0`), then `make signoff` in a clean checkout with an empty
+`build/`, as that commit's README says. An older release's `lock` check compares the
+checkout with the locked files of its time, so it passes only beside a lock folder that
+holds them; beside today's it fails on the files that changed since.
 
 `build/` is meant to be a link to a folder outside the checkout. The flow stages are
-synthesis, floorplan with the power grid and scan swap, placement with scan stitching,
+synthesis, floorplan with the power grid, scan swap and spare cells, placement with scan stitching,
 clock tree (the `clk` tree built by the stage itself, `hclk` by the tree builder) and hold repair in both modes, routing,
 final (fill, GDS, extraction) and an ECO stage on the routed database, whose database is
 the one signed off. The ECO stage repairs only what extracted parasitics still show and
@@ -213,8 +235,7 @@ without driving cells, netlist, SDC of both modes and SPEF) are written from it 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, design review, verification, constraints, own checks |
-| `rtl/` | the design of release 1.1, one module per file |
-| `eco/paths/` | release 1.2: the RTL and testbench patches and the design descriptions of the patched copy |
+| `rtl/` | the design, one module per file (release 1.2's function, frozen and locked) |
 | `tb/` | top-level testbench, SRAM models, unit testbenches |
 | `model/`, `tests/cases/` | reference model, table generator, case generator and cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -222,3 +243,4 @@ without driving cells, netlist, SDC of both modes and SPEF) are written from it 
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
 | `scripts/` | CI and the project's own checks |
+| `tests/cases/`, `tests/fixtures/` | test inputs the project writes (model cases, spare cell faults), and files taken from elsewhere (release 1.2's pin list) |
