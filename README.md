@@ -85,6 +85,26 @@ macros' power and the static drop that follows from it.
 
 ## What is closed and what is open
 
+Release 1.3 targets, measured on the ECO stage's database of the first whole run with
+spare cells (commit 940ee30, `runs/spare_cells.rst`; sign-off without `--record`, own checks
+of commit 95574c3), not a release run:
+
+| Item | Release 1.2 | Release 1.3 target | 940ee30 run | Judged by |
+|---|---|---|---|---|
+| Sign-off, same locked limits | SIGNOFF PASS | SIGNOFF PASS, `signoff/pending` empty | SIGNOFF FAIL: `grid` and `ir` (spare supplies, mended in 8e3561e), `goals` (two rows below), `record` | `signoff run signoff/ranging_estimator.toml` |
+| Function | 12 runs, gate simulation 24 of 24 | release 1.2's bench on the RTL and both netlists, coverage and mutants at sign-off's bars | bench 16 of 16, gate simulation 24 of 24, lines and branches 100%, mutants pass (survivors 6 and 11) | `bench`, `gatesim`, `coverage`, `mutants` |
+| Outline, pin sides and pin order | 225.936 x 150.660 um die | unchanged | unchanged (die, core and 308 pins equal to release 1.2's list) | `make check-pins` |
+| Functional setup at SS | +33.8 ps | at least +5 ps | +32.2 ps | goal |
+| Hold at FF, both modes | +7.2 ps | at least +5 ps | **+3.8 ps, missed** | goals |
+| Hold buffers after the ECO stage | 1,532 | at most 3,000 | 1,540 | `make check-utilization` |
+| `clk` port registers against their mean | 26.8 ps | at most 39.6 ps | **41.2 ps, missed** (sign-off's limit 44.6 ps met) | goal `port_skew_ns` |
+| `clk` insertion at SS, register mean | 228.0 ps | at most 250 ps, no delay chain | 227.9 ps, longest series 1 | goal, clock tree check |
+| Total / clock power on the workload | 75.2 / 3.8 mW | at most 79.0 / 7.5 mW | 75.7 / 4.2 mW | goals |
+| Standard-cell area, spare cells included | 10,344 um2 | at most 11,000 um2 | 10,572 um2 (236 of spare cells) | goal |
+| Spare cells | none | at least 1.5% of the function's placed cells; every kind within 25 um | 2,231 cells, 3.26% of 68,354; every kind within 22.6 um | `make check-spares` |
+| Four-station round, `PATHS = 3` / `PATHS = 0` | 76,602 / 38,148 cycles | unchanged | 76,602 / 38,148 | goals |
+| SLVT share, static IR drop | 12.8%, 2.59% | at most 35%, at most 3% | 12.7%; drop not measured (`ir` stopped on the unpowered spare cells) | `make check-vt`, goal |
+
 Release 1.2 targets (ECO `paths`), measured on the ECO's database of release 1.2's
 clean-checkout run of 105db8e (`runs/release_1.2.rst`; sign-off with `--record`, whose
 figures stand in `runs/signoff.csv`):
@@ -158,34 +178,36 @@ Closed:
   `runs/eco_paths.rst`, with the layout of the patch's cells in `runs/eco_paths.png`).
 
 Open and weak:
-- Two weaknesses of `make checks-paths` showed in the run of 105db8e and are mended in
-  release 1.2's commit, with `make checks-paths` run again in the same build (passed): the view read-back's
-  layout reader read release 1.1's GDS and abstract in place of the ECO's
-  (`scripts/read_views_gds.py` now follows `FLOW_BUILD`), and the four-state check ran only
-  on the resynthesized patched RTL (it now runs on the ECO's netlist too and reads `PATHS`
-  after the resets).
-- The ECO stage's own summary reads -38.3 ps of hold at FF: it keeps its starting SPEF and
-  has no parasitics for the new nets, so its repair and summary see the new scan hops
-  without wires. Sign-off's extraction gives +7.2 ps (`runs/eco_paths.rst`, Layout).
-- Release 1.1's testbench, unchanged, does not pass on release 1.2: its register read-back
-  expects 0x020 to read 0 as an unmapped word, and release 1.2 maps `PATHS` there (reset
-  value 3). On the patched RTL its 47 errors over the eleven runs are all that read; every
-  result and the round length agree (`make release-1.1-bench-on-eco`, `doc/verification.rst`).
-  The target contradicts the register map of the change itself, so it stays a listed miss.
-- Surviving mutant 11 of the ECO configuration (`detector.v`, the hold leg of the
-  threshold capture): the threshold is reloaded on the last path before it is read, so no
-  test can tell (`doc/verification.rst`).
-- The register file's part of the patch costs 93 of the 113 cells, since synthesis
-  restructured its read multiplexer and no database net carries the old read alone.
-- Four banks' clocks lead by 29 to 30 ps at FF in the tree stage, against the 30 ps aimed at
-  (`doc/floorplan.rst`, Macros); the ECO stage repaired the last hold misses (7 cells).
-- Small repeats that `duplicates` still lists: the phase generators of the lane and the
-  updater (10 lines) and the canceller and path search (8 lines) in the frozen RTL, the
-  clock report block of `flow/cts.tcl` against that of `flow/final.tcl` (6 lines, by shape),
-  a pause aim in the testbench against the beat source (7 lines, by shape), and the
-  access-counting block of the two SRAM models (10 lines), each of which must stand as
-  the macro's own module with the macro's ports.
-- Surviving mutant 6, judged unobservable at the ports (`doc/verification.rst`).
+- Release 1.3 misses two of its targets in the 940ee30 run: hold at FF +3.8 ps against +5 ps
+  (the ECO stage read +5.9 ps on the same path with its own extraction) and the `clk` port
+  register window 41.2 ps against 39.6 ps (the branch of `lanes[5].u_lane.u_table_gate`
+  sized down to `HB2xp67` and late). Neither is fixed yet (`runs/spare_cells.rst`).
+- The ECO stage of the flow, in the 940ee30 run, could not read the escaped pin name of a
+  DRT-1231 and cleared every routed net before routing again (53 minutes). Its summary
+  still times the nets that its own repair adds without wires until its last extraction.
+  A mended stage and general ECO tooling are in work and not landed.
+- Release 1.2's listed miss (release 1.1's testbench on release 1.2 fails on its read of
+  0x020) stays with release 1.2; that run is not made from release 1.3 on.
+- Surviving mutants 6 and 11 (`sequencer.v` and `detector.v`), judged unobservable at the
+  ports (`doc/verification.rst`), on the folded sources as before.
+- Unit testbenches: a detector that reloads the station threshold on every path passes
+  the detector's unit test (no port can tell within a station); one register file check
+  depends on the random transfers ending with `PATHS` not 3; some sequencer checks count a
+  failure each cycle, so the passed count can go negative; the runners take their build
+  folder in two ways.
+- The spare check reads the group list and the chain list from the build's reports, takes
+  the mix from `flow/spares.tcl`, and measures coverage on the rows' centre lines (up to
+  0.135 um short). Its clock tracing passes only buffers, inverters and delay cells.
+- The spare cells' keep-outs for the tone broadcast come from release 1.2's placement,
+  since the groups are fixed before placement.
+- Small repeats that `duplicates` lists: the phase generators of the lane and the updater
+  (10 lines) and the canceller and path search (8 lines) in the frozen RTL, two register
+  checks of the locked testbench (8 lines, by shape), the clock report block of
+  `flow/cts.tcl` against that of `flow/final.tcl` (6 lines, by shape), the core box of
+  `flow/spares.tcl` against `flow/place.tcl` (by shape), the fault table of the spare
+  check's runner (by shape), a pause aim in the testbench against the beat source (7 lines,
+  by shape), and the access-counting block of the two SRAM models (10 lines), each of which
+  must stand as the macro's own module with the macro's ports.
 - The SRAM access checks of the testbench count no profile memory accesses (only its
   freeze and reset), judge station-bank writes by a lower bound only, count only rounds
   that the testbench sees to their end, and apply only with `SRAM_ACCESS_CHECKS` defined
