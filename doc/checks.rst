@@ -423,10 +423,10 @@ Spare cells
 (*Floorplan*, Spare cells): the count of each kind against the floorplan stage's group list
 and the mix, with no spare resized; the spare share of the function's placed cells (at
 least 1.5%); the largest distance from the rows to each kind (at most 25 um); fixed
-placement, and dont-touch on the gates, ties and tie nets; every gate input and flop ``D``
+placement and supplies, and dont-touch on the gates, ties and tie nets; every gate input and flop ``D``
 on a tie net of its own group; open gate outputs; each flop's ``CLK`` on its clock's tree,
 ``SE`` on the ``scan_en`` tree and ``QN`` reaching only scan inputs; and no tie net reaching
 a pin outside the spare cells. ``tests/cases/spares`` plants one fault at a time in a copy
-of a database (a spare freed, resized, tied to a function net, loaded or missing), and the
-check fails on each.
+of a database (a spare freed, moved, resized, unpowered, tied to a function net, loaded or
+missing), and the check fails on each (``make check-spares-faults``).
 

@@ -355,6 +355,9 @@ Placement and keeping
   must move their clock pins, and hold repair must be able to put a delay cell ahead of
   their ``SI``. Repair can't resize them, since every scan flop master is dont-use in the
   flow, and they are fixed in place.
+* Their supply pins are joined before they are marked, since ``global_connect`` passes
+  over dont-touch cells. The first whole run lacked this, and sign-off's ``grid`` check
+  found 4,218 spare supply pins on no net.
 * Fill and taps go around them as around any other cell.
 
 Ties, flops and scan
@@ -406,10 +409,9 @@ Checks
 * ``make check-spares``, part of ``make checks``, reads the signed-off database and fails
   unless: the count of each kind equals the group list's times the mix, with no spare
   resized; spare cells are at least 1.5% of the function's placed cells; every kind lies
-  within 25 um of every point of the rows; every spare cell is fixed and of its mix master,
-and every gate, tie and tie net dont-touch; every
-  gate input and flop ``D`` is on a tie net of its own group; every gate output is open;
-  each flop's ``CLK`` is on its clock's tree, ``SE`` on the ``scan_en`` tree, and ``QN``
-  reaches only scan inputs; and no tie net reaches a pin outside the spare cells. Bad
-  databases (a spare moved out of its group, freed, resized, tied to a function net or
-  loaded) make it fail.
+  within 25 um of every point of the rows; every spare cell is fixed, of its mix master and
+  on its supplies, and every gate, tie and tie net dont-touch; every gate input and flop
+  ``D`` is on a tie net of its own group; every gate output is open; each flop's ``CLK`` is
+  on its clock's tree, ``SE`` on the ``scan_en`` tree, and ``QN`` reaches only scan inputs;
+  and no tie net reaches a pin outside the spare cells. Bad databases (a spare moved out of
+  its group, freed, resized, unpowered, tied to a function net or loaded) make it fail.
