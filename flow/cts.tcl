@@ -381,9 +381,24 @@ proc macro_arrival {pin corner} {
 
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }
 
+# A step between BUFx2 and the delay cells moves a branch by some 50 ps, so a branch can
+# swing from early to late and back until the rounds run out. Each branch keeps the size
+# that came nearest the mean in any round.
+set nearest [dict create]
+proc note_nearest {arrivals target} {
+  global nearest
+  dict for {buffer values} $arrivals {
+    set offset [expr {abs([mean $values] - $target)}]
+    if {![dict exists $nearest $buffer] || $offset < [lindex [dict get $nearest $buffer] 0]} {
+      dict set nearest $buffer [list $offset [[$buffer getMaster] getName]]
+    }
+  }
+}
+
 for {set round 0} {$round < 6} {incr round} {
   set arrivals [branch_arrivals]
   set target [mean_clock_arrival clk slow]
+  note_nearest $arrivals $target
   set resized 0
   dict for {buffer values} $arrivals {
     set offset [expr {[mean $values] - $target}]
@@ -394,6 +409,18 @@ for {set round 0} {$round < 6} {incr round} {
   puts $balance_report [format "round %d: register mean %.1f ps at SS, %d branch buffers resized" \
     $round $target $resized]
   if {!$resized} break
+}
+if {$resized} {
+  note_nearest [branch_arrivals] [mean_clock_arrival clk slow]
+  set restored 0
+  dict for {buffer entry} $nearest {
+    lassign $entry offset master
+    if {[[$buffer getMaster] getName] ne $master} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  puts $balance_report [format "after the rounds: %d branch buffers set back to their nearest size" $restored]
 }
 
 # The macro's lead does not follow its buffer's size in one direction, since the wire

@@ -149,9 +149,35 @@ from the register mean at SS), broadcast and pause timing 13/13 (tone +465.6 ps,
 48/48 with the eleven planted faults failing, and the views read back (15, 6, 6, 5 and 4
 of 4). The supplies verdict came later, as above.
 
+Branch balance
+--------------
+
+The late branch behind the port window miss is not new. In release 1.2's run the branch of
+``lanes[4].u_lane.u_table_gate`` ended at ``HB2xp67`` with a mean of 302.6 ps at SS in the
+tree stage's estimate, and the balance loop still resized 41 branch buffers in its last
+round, in both runs: a step between ``BUFx2`` and the delay cells moves a branch by about 50
+ps, so such a branch swings from early to late until the six rounds run out. Whether a port
+register sits in the branch that is left late decides the window. The tree stage now keeps,
+for each branch, the size that came nearest the register mean in any round. Its tree
+stage, on the placement of 8e3561e with four threads:
+
+==================================  ===================  ===================
+Tree stage estimate                 940ee30              with nearest sizes
+==================================  ===================  ===================
+branch buffers set back             none                 33
+``lanes[5]`` table gate branch      HB2xp67, 300.7 ps    BUFx2, 246.9 ps
+branch registers, earliest/latest   230.1 / 305.9 ps     236.2 / 286.9 ps
+cells / area after repair           70,401 / 10,552 um2  70,188 / 10,529 um2
+setup SS / hold FF after repair     +19.1 / +9.7 ps      +17.9 / +10.0 ps
+==================================  ===================  ===================
+
+The port window is judged by sign-off on a routed database, which this change has not had
+yet.
+
 Not run
 -------
 
-The whole run after the supply fix, the two target misses above, the clean-checkout run of
+The whole run after the supply fix and the branch balance change, the hold miss above, the
+port window on a routed database, the clean-checkout run of
 release 1.3 and its ``--release`` run are open. No metal-only change has used a spare cell
 yet.
