@@ -181,7 +181,10 @@ Open and weak:
 - Release 1.3 misses two of its targets in the 940ee30 run: hold at FF +3.8 ps against +5 ps
   (the ECO stage read +5.9 ps on the same path with its own extraction) and the `clk` port
   register window 41.2 ps against 39.6 ps (the branch of `lanes[5].u_lane.u_table_gate`
-  sized down to `HB2xp67` and late). Neither is fixed yet (`runs/spare_cells.rst`).
+  left at `HB2xp67` and late by a balance loop that swung until its rounds ran out). The
+  tree stage now keeps each branch at its nearest size (latest branch register 286.9 ps
+  against 305.9 ps in the tree stage's estimate); neither miss has been judged on a routed
+  database since (`runs/spare_cells.rst`).
 - The ECO stage of the flow, in the 940ee30 run, could not read the escaped pin name of a
   DRT-1231 and cleared every routed net before routing again (53 minutes). Its summary
   still times the nets that its own repair adds without wires until its last extraction.
