@@ -187,7 +187,7 @@ module tb_register_file_unit;
     next_index  = 0;
   endtask
 
-  // HELPERS
+  // TASKS
   task automatic hclk_cycles(input integer count);
     repeat (count) @(posedge hclk);
   endtask
