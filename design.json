@@ -2,7 +2,6 @@
   "top": "ranging_estimator",
   "files": [
     "rtl/clock_gate.v",
-    "rtl/synchronizer.v",
     "rtl/synchronizer_noreset.v",
     "rtl/reset_synchronizer.v",
     "rtl/sram_wrapper.v",

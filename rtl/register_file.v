@@ -48,6 +48,31 @@ module register_file (
     .sync_out(core_reset_sync)
   );
 
+  // FABRIC RESET
+  // hresetn may be asserted asynchronously and is released synchronously. Its assertion
+  // acts through a two-flop synchronizer, so that no flop samples the pin while it can
+  // change near an edge: the bus state is cleared from the third hclk edge that samples
+  // hresetn low. Its release acts at once, on the first hclk edge that samples it high,
+  // where the pin meets the bus inputs' timing. While the synchronizer output is high the
+  // pin has no effect, and the configuration registers see only the synchronizer output.
+  wire fabric_reset_sync_n;
+
+  synchronizer_noreset u_fabric_reset_sync (
+    .clk     (hclk),
+    .async_in(hresetn),
+    .sync_out(fabric_reset_sync_n)
+  );
+
+  // One kit gate joins the pin to the synchronizer output, so that no other cell sees the
+  // pin and the masking cannot be restructured into a gate that glitches.
+  wire bus_reset;
+
+  NOR2xp33_ASAP7_75t_L u_bus_reset (
+    .A(hresetn),
+    .B(fabric_reset_sync_n),
+    .Y(bus_reset)
+  );
+
   // STATE
   reg         data_valid;    // transfer in its data phase, no error
   reg         data_write;
@@ -108,7 +133,7 @@ module register_file (
 
   // BUS STATE
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    if (bus_reset) begin
       data_valid   <= 1'b0;
       data_write   <= 1'b0;
       data_word    <= 10'd0;
@@ -132,7 +157,7 @@ module register_file (
 
   // START HANDSHAKE
   always @(posedge hclk) begin
-    if (!hresetn)
+    if (bus_reset)
       request <= 1'b0;
     else if (ack_sync)
       request <= 1'b0;
@@ -144,7 +169,7 @@ module register_file (
 
   // STATUS
   always @(posedge hclk) begin
-    if (!hresetn)
+    if (bus_reset)
       rounds <= 8'd0;
     else if (start_accepted)
       rounds <= rounds + 8'd1;
@@ -154,16 +179,20 @@ module register_file (
   always @(posedge hclk) begin
     if (core_reset_sync)
       reset_seen <= 1'b1;
-    else if (!hresetn)
+    else if (bus_reset)
       reset_seen <= 1'b0;
     else if (status_write & hwdata[2])
       reset_seen <= 1'b0;
   end
 
   // CONFIGURATION REGISTERS
-  // Cleared only when both resets are seen, so a fabric reset alone keeps them.
-  wire config_reset = ~hresetn & core_reset_sync;
-  wire config_write = write_phase & hresetn;
+  // Cleared only when both resets are seen through their synchronizers, so a fabric reset
+  // alone keeps them. A write whose data phase ends on an edge of the clear is still
+  // applied, and the clear acts again on the next edge while both resets last; this lets
+  // a write in the first cycle after the fabric reset ends stand while the core reset is
+  // still seen. Neither the enable nor the clear depends on the hresetn pin.
+  wire config_reset = ~fabric_reset_sync_n & core_reset_sync;
+  wire config_write = write_phase;
 
   // Entry of COUPLING_s_o, s = data_word[3:2] and o = data_word[1:0]
   wire       coupling_word  = (data_word[9:4] == 6'd1) & (data_word[3:2] != data_word[1:0]);
@@ -181,7 +210,8 @@ module register_file (
       windows   <= 40'd0;
       couplings <= 384'd0;
       paths     <= 2'd3;
-    end else if (config_write) begin
+    end
+    if (config_write) begin
       if (data_word == WORD_MASK)
         mask <= hwdata[3:0];
       if (data_word == WORD_THRESHOLD)

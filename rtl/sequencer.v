@@ -137,11 +137,12 @@ module sequencer #(
   assign run_bank[2] = run_bank2_q | ~rst_n;
 
   // REQUEST SYNCHRONIZER
+  // No reset: the request and the returned acknowledge below follow the handshake through
+  // a core reset, so that the register file learns of every take that stands.
   wire request_sync;
 
-  synchronizer u_request_sync (
+  synchronizer_noreset u_request_sync (
     .clk     (clk),
-    .rst_n   (rst_n),
     .async_in(start_req),
     .sync_out(request_sync)
   );
@@ -149,6 +150,7 @@ module sequencer #(
   // STATE
   reg [3:0]   state;
   reg         ack;
+  reg         ack_return;
   reg [3:0]   shadow_mask;
   reg [457:0] shadow_rest;
 
@@ -177,7 +179,8 @@ module sequencer #(
   reg         dly_shift_q;
   reg [15:0]  dly_in_q;
 
-  wire take = (state == S_IDLE) & request_sync & ~ack;
+  // A request is taken only once the acknowledge of the one before has fallen.
+  wire take = (state == S_IDLE) & request_sync & ~ack & ~ack_return;
 
   // CLOCK GATES
   wire control_clk;
@@ -491,8 +494,20 @@ module sequencer #(
     end
   end
 
+  // RETURNED ACKNOWLEDGE
+  // The acknowledge that the register file sees. It rises on the clk edge after a take
+  // only if the core reset had not taken effect by that edge: a take on the edge on which
+  // the reset takes effect (the edge that closes est_ready and res_valid) does not stand,
+  // and the request stays for the core to take after the reset. Once risen it has no
+  // reset and falls only when the round's acknowledge has fallen and the request is seen
+  // low, so a core reset cannot cut it shorter than the register file needs to see it.
+  // It runs on the free clock, so that it also returns during a pause.
+  always @(posedge clk) begin
+    ack_return <= (ack & rst_n) | (ack_return & request_sync);
+  end
+
   // OUTPUTS
-  assign start_ack    = ack;
+  assign start_ack    = ack_return;
   assign ingest_start = ingest_start_q;
   assign coarse_start = coarse_start_q;
   assign cancel_start = cancel_start_q;

@@ -45,7 +45,7 @@ if ! timeout 1800 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fata
     -Wno-UNOPTFLAT -Wno-ZERODLY -DSRAM_ACCESS_CHECKS --x-initial unique --x-assign unique \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module ranging_estimator_tb --Mdir "$work/obj" -o bench \
-    "$package" tb/models/cells/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v \
+    "$package" tb/models/cells/ICGx1_ASAP7_75t_L.v tb/models/cells/NOR2xp33_ASAP7_75t_L.v tb/models/fakeram_256x128.v \
     tb/models/fakeram7_128x64.v "${rtl_files[@]}" ${bench_files[@]} > "$work/build.log" 2>&1; then
   fail "build, see $work/build.log"
 fi

@@ -20,7 +20,7 @@ fail() {
 sources=$(python3 -c '
 import json
 design = json.load(open("design.json"))
-models = ["tb/models/cells/ICGx1_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_128x64.v"]
+models = ["tb/models/cells/ICGx1_ASAP7_75t_L.v", "tb/models/cells/NOR2xp33_ASAP7_75t_L.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_128x64.v"]
 defines = ["-D" + name for name in design["bench"].get("defines", [])]
 print(" ".join(defines + design["files"] + models + design["bench"]["files"] + ["tb/pause_phase_probe.sv"]))
 ') || fail "sources design.json could not be read"

@@ -60,7 +60,7 @@ build() {
     -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique "$@" \
     --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module ranging_estimator_tb --Mdir "$folder" -o bench \
-    "$package" tb/models/cells/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x128.v \
+    "$package" tb/models/cells/ICGx1_ASAP7_75t_L.v tb/models/cells/NOR2xp33_ASAP7_75t_L.v tb/models/fakeram_256x128.v \
     tb/models/fakeram7_128x64.v "${rtl_files[@]}" ${bench_files[@]} > "$folder.log" 2>&1
 }
 

@@ -12,7 +12,7 @@ FLAGS="--binary --timing -j 4 -Wno-lint -Wno-style --quiet --x-assign unique --x
 
 verilator $FLAGS --top-module tb_register_file_unit -Mdir obj \
   "$ROOT/tb/unit/tb_register_file_unit.sv" "$ROOT/rtl/register_file.v" \
-  "$ROOT/rtl/synchronizer_noreset.v"
+  "$ROOT/rtl/synchronizer_noreset.v" "$ROOT/tb/models/cells/NOR2xp33_ASAP7_75t_L.v"
 
 ./obj/Vtb_register_file_unit +vectors=vectors +verilator+rand+reset+2 +verilator+seed+5 | tee run.log
 grep -q ': [0-9]* passed, 0 failed' run.log

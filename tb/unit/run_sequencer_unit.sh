@@ -13,7 +13,7 @@ status=0
 for lanes in 6 8 10; do
   python3 "$ROOT/tb/unit/gen_sequencer_vectors.py" --lanes $lanes --out vectors_$lanes
   verilator $FLAGS -GLANES=$lanes --top-module tb_sequencer_unit -Mdir obj_$lanes \
-    "$ROOT/tb/unit/tb_sequencer_unit.sv" "$ROOT/rtl/sequencer.v" "$ROOT/rtl/synchronizer.v" \
+    "$ROOT/tb/unit/tb_sequencer_unit.sv" "$ROOT/rtl/sequencer.v" "$ROOT/rtl/synchronizer_noreset.v" \
     "$ROOT/rtl/clock_gate.v" "$ICG_MODEL"
   ./obj_$lanes/Vtb_sequencer_unit +vectors=vectors_$lanes +verilator+rand+reset+2 \
     +verilator+seed+5 | tee run_$lanes.log
