@@ -107,3 +107,42 @@ SLVT cells                 not recorded                12,031 (17.9%)
 
 The four new flops are PATHS in the register file and its shadow in the sequencer. The
 outline stays as it is.
+
+Reset mend
+----------
+
+The freeze moves to commit 3a3c3d6, for two faults of the reset logic found after the
+fold:
+
+* A core reset could take effect on the clk edge on which the sequencer took a start
+  request. The acknowledge then lasted one clk cycle, and the register file dropped or kept
+  the request depending on whether an hclk edge fell inside it, so a START could be lost.
+  The acknowledge that returns to hclk is now a flop of its own on the free clock. It rises
+  only if the take came before the reset took effect, and once risen it has no reset and
+  holds until the request is seen low.
+* The configuration write enable came straight from the ``hresetn`` pin, so an
+  asynchronously asserted fabric reset could tear a configuration word that the reset then
+  kept. ``hresetn`` now enters a two-flop synchronizer, the bus state is cleared through one
+  kit NOR2 of the pin and the synchronizer output, and the configuration registers see
+  only synchronized signals.
+
+The behaviour is stated in the interface's reset table, the specification's Clocks and
+resets and the integration notes' Start handshake. From this commit the RTL stays as it
+is.
+
+Synthesis of the mended RTL (``make synth`` in the whole run's own checkout, eight
+threads, 76 s), against the folded RTL:
+
+=========================  ==========================  ==========================
+Item                       Folded (697ed11)            Reset mend (3a3c3d6)
+=========================  ==========================  ==========================
+standard cells             67,294                      67,577
+standard-cell area         9,364.6 um2                 9,398.2 um2
+flops                      10,589                      10,592
+clock gates                158                         158
+SLVT cells                 12,031 (17.9%)              11,684 (17.3%)
+=========================  ==========================  ==========================
+
+The three new flops are the two stages of the ``hresetn`` synchronizer and the returned
+acknowledge. The other differences come from the logic optimizer's different choices on
+the changed register file, and the outline stays as it is.

@@ -24,7 +24,8 @@ EXEMPT = [
      "ingest skid buffer and its pointers"),
     (r"u_detector\.(read_pointer|out_valid|res_data)",
      "result FIFO read pointer and result port register"),
-    (r"u_sequencer\.(u_request_sync\.stage1|request_sync)", "start request synchronizer"),
+    (r"u_sequencer\.(u_request_sync\.stage\d|request_sync)", "start request synchronizer"),
+    (r"u_sequencer\.(ack_return|start_ack)", "start acknowledge returned to hclk"),
     (r"u_register_file\..*", "hclk domain, with its synchronizers"),
     (SRAM_WRAPPERS + r"\.(read_pending|hold_word|hold_valid)", "SRAM wrapper hold path"),
 ]
