@@ -216,6 +216,30 @@ units:
 	done; \
 	exit $$status
 
+# HANDSHAKE CHECKS AGAINST THE RTL BEFORE THE RESET MEND
+# The reset and handshake checks of the register file and sequencer benches must fail on
+# the RTL of 74a9620, which is read from the git history (a shallow clone fails here).
+HANDSHAKE_OLD := build/units_old_handshake
+.PHONY: units-handshake-old
+units-handshake-old:
+	rm -rf $(HANDSHAKE_OLD) && mkdir -p $(HANDSHAKE_OLD)/rtl
+	for file in register_file.v sequencer.v synchronizer.v synchronizer_noreset.v clock_gate.v; do \
+		git show 74a9620:rtl/$$file > $(HANDSHAKE_OLD)/rtl/$$file || exit 1; \
+	done
+	! RTL_DIR=$$PWD/$(HANDSHAKE_OLD)/rtl sh tb/unit/run_register_file_unit.sh \
+		$$PWD/$(HANDSHAKE_OLD)/register_file > $(HANDSHAKE_OLD)/register_file.log 2>&1
+	! RTL_DIR=$$PWD/$(HANDSHAKE_OLD)/rtl sh tb/unit/run_sequencer_unit.sh \
+		$$PWD/$(HANDSHAKE_OLD)/sequencer > $(HANDSHAKE_OLD)/sequencer.log 2>&1
+	for check in fabric_timing fabric_e3_write fabric_keeps_config both_resets_clear; do \
+		grep -Eq "^check $$check: [0-9]+ run, [1-9][0-9]* failed" $(HANDSHAKE_OLD)/register_file.log \
+			|| { echo "FAIL $$check does not fail on 74a9620"; exit 1; }; \
+	done
+	for check in take_stands take_on_reset_edge no_second_take; do \
+		test $$(grep -Ec "^check $$check: [0-9]+ run, [1-9][0-9]* failed" $(HANDSHAKE_OLD)/sequencer.log) -eq 3 \
+			|| { echo "FAIL $$check does not fail on 74a9620 at every lane count"; exit 1; }; \
+	done
+	echo "PASS every handshake check fails on 74a9620"
+
 # PAUSE PHASES
 # The randomized pause run on the RTL, with its pauses counted by the sequencer's phase
 .PHONY: pause-phases
@@ -277,6 +301,27 @@ check-spares-faults: $(BUILD)/7_eco.odb
 	tests/cases/spares/run_faults.sh $(BUILD)/7_eco.odb build/checks/spare_faults
 
 checks: check-spares check-spares-faults
+
+# FABRIC RESET
+# hresetn reaches its synchronizer and the bus reset gate only, and no configuration flop
+# within a cycle. The ECO stage's netlist is checked unless another is given. The faults
+# include a synthesis of the RTL of 74a9620, read from the git history.
+FABRIC_RESET_NETLIST ?= $(BUILD)/7_eco.v
+.PHONY: check-fabric-reset check-fabric-reset-faults
+check-fabric-reset:
+	python3 scripts/check_fabric_reset.py $(FABRIC_RESET_NETLIST)
+
+check-fabric-reset-faults:
+	JOBS=$(THREADS) tests/cases/fabric_reset/run_faults.sh $(FABRIC_RESET_NETLIST) build/checks/fabric_reset_faults
+
+checks: check-fabric-reset check-fabric-reset-faults
+
+# RESET AND START HANDSHAKE
+# The bench of the core reset across the take and the fabric reset against bus writes, at
+# the rated clocks and the ends of the clock ranges (also an extra bench of sign-off)
+.PHONY: reset-handshake
+reset-handshake:
+	scripts/reset_handshake.sh
 
 # HAND-OFF VIEWS
 # Each view read back by the tools, against the database after the ECO stage

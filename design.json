@@ -56,7 +56,8 @@
       "tb/ahb_master.sv",
       "tb/beat_source.sv",
       "tb/result_sink.sv",
-      "tb/ranging_estimator_tb.sv"
+      "tb/ranging_estimator_tb.sv",
+      "tb/reset_handshake_tb.sv"
     ],
     "inc": [],
     "defines": [

@@ -41,6 +41,9 @@ step signoff_sources signoff run signoff/ranging_estimator.toml -j "$threads" \
 # UNIT TESTBENCHES
 step units make units
 
+# RESET AND START HANDSHAKE
+step reset_handshake make reset-handshake
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make THREADS="$threads" ci-place
 
@@ -51,6 +54,9 @@ step signoff_early signoff run signoff/ranging_estimator.toml -j "$threads" \
 # FLOORPLAN AND SCAN TARGETS
 step floorplan_targets make check-floorplan
 step spare_cells env FINAL_ODB=build/flow/3_place.odb openroad -exit -no_init scripts/check_spares.tcl
+
+# FABRIC RESET ON THE SYNTHESIS NETLIST
+step fabric_reset make check-fabric-reset FABRIC_RESET_NETLIST=build/flow/1_synth.v
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

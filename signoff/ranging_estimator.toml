@@ -95,6 +95,25 @@ module = "tone_reader"
 text = ["default: read_select"]
 reason = "the sequencer issues pass sources 0 to 5 only (four station banks, two residual banks)"
 
+# RESET AND START HANDSHAKE
+# The core reset swept across the take, and the fabric reset against bus writes, at the
+# rated clocks and at the ends of the clock ranges of the integration notes.
+[[extra_bench]]
+top = "reset_handshake_tb"
+files = ["tb/sram_access.sv", "tb/beat_source.sv", "tb/result_sink.sv", "tb/reset_handshake_tb.sv"]
+defines = ["SRAM_ACCESS_CHECKS"]
+timescale = "1ns/1ps"
+plusargs = ["+clk_ps=892.857 +hclk_ps=2500", "+clk_ps=1785.714 +hclk_ps=2500",
+            "+clk_ps=892.857 +hclk_ps=4000", "+clk_ps=1785.714 +hclk_ps=4000"]
+
+# PLANTED FAULTS
+# The register file and sequencer before the reset mend must fail the handshake bench
+[[fault]]
+name = "start_handshake_before_reset_mend"
+build = "cp tests/cases/reset_handshake/rtl_74a9620/register_file.v tests/cases/reset_handshake/rtl_74a9620/sequencer.v tests/cases/reset_handshake/rtl_74a9620/synchronizer.v rtl/"
+command = "scripts/reset_handshake.sh"
+says = "reset handshake: failed"
+
 # RELEASE 1.3 TARGETS
 # Against release 1.2 (commit 015c368): 75.2 mW, 3.8 mW of clock network, 10,344 um2 of
 # cells, setup +33.8 ps at SS, hold +7.2 ps at FF, insertion 228.0 ps, port registers

@@ -108,10 +108,33 @@ module tb_sequencer_unit #(
   integer     errors = 0;
   integer     checks = 0;
 
+  // Failures are counted for each named check, and "base" holds the general ones
+  string  check_name = "base";
+  integer check_runs [string];
+  integer check_failures [string];
+
+  task automatic count_check;
+    checks = checks + 1;
+    if (check_runs.exists(check_name))
+      check_runs[check_name] = check_runs[check_name] + 1;
+    else
+      check_runs[check_name] = 1;
+  endtask
+
   task automatic fail(input string message);
     errors = errors + 1;
-    if (errors < 30)
-      $display("FAIL %0t: %s", $time, message);
+    if (check_failures.exists(check_name))
+      check_failures[check_name] = check_failures[check_name] + 1;
+    else
+      check_failures[check_name] = 1;
+    if (check_failures[check_name] <= 12)
+      $display("FAIL %0t: %s: %s", $time, check_name, message);
+  endtask
+
+  task automatic expect_true(input bit condition, input string message);
+    count_check();
+    if (!condition)
+      fail(message);
   endtask
 
   // PAUSE PIPELINE CHECK
@@ -169,7 +192,7 @@ module tb_sequencer_unit #(
     end else begin
       stream_end <= 1'b0;
       if (pass_start && pass_ready) begin
-        checks = checks + 1;
+        count_check();
         if (accepted_index >= pass_count) begin
           fail("more passes than expected");
         end else if ({pass_source, pass_update, pass_dest} !==
@@ -195,7 +218,7 @@ module tb_sequencer_unit #(
       if (queued && remaining == 0 && queued_wait == 0) begin
         queued   <= 1'b0;
         remaining = TONES;
-        checks = checks + 1;
+        count_check();
         if (since_shift < 3 || dly_shift)
           fail($sformatf("delay shifted %0d cycles before the first tone", since_shift + 1));
         for (lane = 0; lane < LANES; lane = lane + 1) begin
@@ -239,7 +262,7 @@ module tb_sequencer_unit #(
 
       if (ingest_start) begin
         ingest_starts = ingest_starts + 1;
-        checks = checks + 1;
+        count_check();
         if (shadow !== captured_cfg)
           fail("shadow differs from the configuration at ingest_start");
         ingest_wait = 20 + $urandom_range(200);
@@ -253,7 +276,7 @@ module tb_sequencer_unit #(
         coarse_starts = coarse_starts + 1;
         coarse_phase = 1'b1;
         coarse_ended = 0;
-        checks = checks + 1;
+        count_check();
         if (accepted_index != 0)
           fail("coarse_start after a pass");
       end
@@ -329,7 +352,7 @@ module tb_sequencer_unit #(
 
       if (path_start) begin
         path_starts = path_starts + 1;
-        checks = checks + 1;
+        count_check();
         if (path_station !== expected_station || path_number !== expected_path)
           fail($sformatf("path_start station %0d path %0d, expected %0d %0d", path_station,
                          path_number, expected_station, expected_path));
@@ -440,7 +463,7 @@ module tb_sequencer_unit #(
     repeat (3) @(posedge clk);
     @(negedge clk);
     start_req = 1'b0;
-    checks = checks + 1;
+    count_check();
     if (shadow !== captured_cfg)
       fail("shadow not loaded with the configuration");
     cfg = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
@@ -456,7 +479,8 @@ module tb_sequencer_unit #(
       if (shadow !== captured_cfg && start_ack)
         shadow_changes = shadow_changes + 1;
     end
-    checks = checks + 2;
+    count_check();
+    count_check();
     if (shadow_changes != 0)
       fail($sformatf("round %0d: shadow changed in %0d cycles", index, shadow_changes));
     if (start_ack)
@@ -480,6 +504,101 @@ module tb_sequencer_unit #(
              last_path + 1, accepted_index, cycles);
   endtask
 
+  // HANDSHAKE AGAINST A CORE RESET
+  // start_req rises before edge 1, so that the request synchronizer presents it to the
+  // idle sequencer before edge 3, the take. rst_n falls after edge 3 + offset, the edge on
+  // which the core reset takes effect, and rises RESET_EDGES edges later. Levels are
+  // recorded on each falling clk edge and changed 100 ps after it, clear of the pause
+  // check made on that edge.
+  localparam integer TAKE_EDGE   = 3;
+  localparam integer RESET_EDGES = 16;
+  localparam integer POINT_EDGES = 60;
+
+  reg     ack_after [1:POINT_EDGES];   // start_ack after each edge
+  integer fall_edge;
+  integer rise_edge;
+  integer seen_edge;                   // first edge after the reset with start_ack high
+  integer drop_edge;
+  integer ingests_after_reset;
+
+  // Edges first to last with start_ack other than level, or 0 if none
+  function automatic integer first_other(input integer first, input integer last,
+                                         input bit level);
+    integer edge_number;
+    first_other = 0;
+    for (edge_number = last; edge_number >= first; edge_number = edge_number - 1)
+      if (ack_after[edge_number] !== level)
+        first_other = edge_number;
+  endfunction
+
+  // hold_edges > 0 drops start_req that many edges after the take. hold_edges = 0 keeps
+  // it until start_ack is seen after the reset and drops it three edges later, as the
+  // register file does.
+  task automatic reset_point(input integer offset, input integer hold_edges);
+    integer edge_number;
+    load_round(3);
+    reset_counters();
+    captured_cfg = cfg;
+    fall_edge = TAKE_EDGE + offset;
+    rise_edge = fall_edge + RESET_EDGES;
+    drop_edge = (hold_edges > 0) ? TAKE_EDGE + hold_edges : 0;
+    seen_edge = 0;
+    ingests_after_reset = 0;
+    @(negedge clk);
+    #100;
+    start_req = 1'b1;
+    for (edge_number = 1; edge_number <= POINT_EDGES; edge_number = edge_number + 1) begin
+      @(posedge clk);
+      @(negedge clk);
+      ack_after[edge_number] = start_ack;
+      if (edge_number > rise_edge && ingest_start)
+        ingests_after_reset = ingests_after_reset + 1;
+      if (hold_edges == 0 && seen_edge == 0 && edge_number > rise_edge && start_ack) begin
+        seen_edge = edge_number;
+        drop_edge = edge_number + 3;
+      end
+      #100;
+      if (edge_number == fall_edge)
+        rst_n = 1'b0;
+      if (edge_number == rise_edge)
+        rst_n = 1'b1;
+      if (edge_number == drop_edge)
+        start_req = 1'b0;
+    end
+  endtask
+
+  // A take that stands: start_ack rises on the edge after it and stays high, through the
+  // core reset, until start_req has been low for two edges
+  task automatic expect_take_stands(input integer offset);
+    integer last_high;
+    last_high = drop_edge + 2;
+    expect_true(ack_after[TAKE_EDGE] === 1'b0 && ack_after[TAKE_EDGE + 1] === 1'b1,
+                $sformatf("offset %0d: start_ack %b%b after edges %0d and %0d, expected 01",
+                          offset, ack_after[TAKE_EDGE], ack_after[TAKE_EDGE + 1], TAKE_EDGE,
+                          TAKE_EDGE + 1));
+    expect_true(first_other(TAKE_EDGE + 1, last_high, 1'b1) == 0,
+                $sformatf("offset %0d: start_ack low after edge %0d, before start_req was seen low",
+                          offset, first_other(TAKE_EDGE + 1, last_high, 1'b1)));
+    expect_true(first_other(last_high + 1, POINT_EDGES, 1'b0) == 0,
+                $sformatf("offset %0d: start_ack high after edge %0d, start_req low since edge %0d",
+                          offset, first_other(last_high + 1, POINT_EDGES, 1'b0), drop_edge));
+    expect_true(ingests_after_reset == 0,
+                $sformatf("offset %0d: the aborted round ran again after the reset", offset));
+  endtask
+
+  // A take that does not stand: no start_ack through the reset, then the request is taken
+  // after it and the round runs with the configuration it was written with
+  task automatic expect_take_after_reset(input integer offset);
+    expect_true(first_other(1, rise_edge, 1'b0) == 0,
+                $sformatf("offset %0d: start_ack high after edge %0d, reset after edge %0d",
+                          offset, first_other(1, rise_edge, 1'b0), fall_edge));
+    expect_true(seen_edge != 0 && seen_edge <= rise_edge + 6,
+                $sformatf("offset %0d: request not taken within 6 edges after the reset", offset));
+    cfg = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+           $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    finish_round(3);
+  endtask
+
   initial begin
     #5000000000;
     fail("timeout");
@@ -500,7 +619,7 @@ module tb_sequencer_unit #(
     // Reset while pause is high: every gate must be open
     pause = 1'b1;
     repeat (20) @(posedge clk);
-    checks = checks + 1;
+    count_check();
     if (!run_core || run_bank != 3'b111 || start_ack || pass_start || dly_shift)
       fail("outputs in reset");
     @(negedge clk);
@@ -527,7 +646,7 @@ module tb_sequencer_unit #(
     start_req = 1'b1;
     wait (start_ack);
     repeat (200) @(posedge clk);
-    checks = checks + 1;
+    count_check();
     if (!start_ack)
       fail("acknowledge dropped while the request is high");
     @(negedge clk);
@@ -547,21 +666,21 @@ module tb_sequencer_unit #(
     @(negedge clk);
     pause = 1'b1;
     repeat (10) @(posedge clk);
-    checks = checks + 1;
+    count_check();
     if (run_core)
       fail("pause did not freeze the core");
     @(negedge clk);
     #100;
     rst_n = 1'b0;
     #100;
-    checks = checks + 1;
+    count_check();
     if (!run_core || run_bank != 3'b111)
       fail("a core reset does not open every gate at once");
     repeat (3) @(posedge clk);
     @(negedge clk);
     start_req = 1'b1;
     repeat (13) @(posedge clk);
-    checks = checks + 1;
+    count_check();
     if (!run_core || start_ack || pass_start || dut.state != 4'd0)
       fail("state left after a core reset during a pause");
     @(negedge clk);
@@ -577,6 +696,41 @@ module tb_sequencer_unit #(
     pause_on = 1'b1;
     finish_round(1);
     pause_on = 1'b0;
+
+    // CORE RESET AGAINST THE TAKE
+    // Offsets 1 to 3 put the take before the edge on which the reset takes effect, and
+    // start_req falls during the reset. Offset 0 takes on that edge, and offsets -1 and
+    // -2 have the reset in effect on the take edge.
+    check_name = "take_stands";
+    for (number = 3; number >= 1; number = number - 1) begin
+      reset_point(number, 7);
+      expect_take_stands(number);
+      repeat (10) @(posedge clk);
+    end
+
+    check_name = "take_on_reset_edge";
+    reset_point(0, 0);
+    expect_take_after_reset(0);
+    repeat (10) @(posedge clk);
+
+    check_name = "take_in_reset";
+    for (number = -1; number >= -2; number = number - 1) begin
+      reset_point(number, 0);
+      expect_take_after_reset(number);
+      repeat (10) @(posedge clk);
+    end
+
+    // start_req stays high until 10 edges after the reset ends, as with a slow hclk, and
+    // the request is not taken a second time
+    check_name = "no_second_take";
+    reset_point(2, 2 + RESET_EDGES + 10);
+    expect_take_stands(2);
+    repeat (10) @(posedge clk);
+    check_name = "base";
+
+    foreach (check_runs[name])
+      $display("check %s: %0d run, %0d failed", name, check_runs[name],
+               check_failures.exists(name) ? check_failures[name] : 0);
 
     $display("sequencer LANES=%0d: %0d passed, %0d failed", LANES, checks - errors, errors);
     $finish;
