@@ -909,7 +909,7 @@ module reset_handshake_tb;
   // e1 is the first hclk edge that samples hresetn low. The transfer's data phase ends on
   // e1 to e4, and the first transfer after the release has its address phase on the first
   // edge that samples hresetn high.
-  localparam int HRESETN_CYCLES = 7;   // the documented minimum
+  localparam int HRESETN_CYCLES = 8;   // the documented minimum
 
   int    fabric_cases;
   int    fabric_wrong;
