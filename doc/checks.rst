@@ -430,3 +430,22 @@ a pin outside the spare cells. ``tests/cases/spares`` plants one fault at a time
 of a database (a spare freed, moved, resized, unpowered, tied to a function net, loaded or
 missing), and the check fails on each (``make check-spares-faults``).
 
+Fabric reset
+------------
+
+``hresetn`` may be asserted asynchronously, so no configuration flop may see the pin within
+a cycle. ``make check-fabric-reset`` (``scripts/check_fabric_reset.py``) reads a gate-level
+netlist, the ECO stage's ``7_eco.v`` unless ``FABRIC_RESET_NETLIST`` names another, and
+requires that the pin, through buffers and inverters, reaches only the first stage of its
+synchronizer and one input of the NOR2 ``u_register_file.u_bus_reset``; that the NOR2's
+other input comes from the second stage, which alone loads the first (a scan input aside);
+and that no input pin of the 462 configuration flops has the pin in its combinational
+cone. The configuration flops are found by name, as ``cfg`` bits or by register, and all
+462 must be found. CI runs the check on the synthesis netlist (7 s).
+``make check-fabric-reset-faults`` runs it on a netlist synthesized from the RTL of commit
+74a9620, where all 462 flops reach the pin, and on 17 faults planted in a copy of the given
+netlist (a second load on the pin, the gate fed from the first stage or from another flop,
+the pin or the bus reset reaching a configuration flop, a missing port, synchronizer or
+gate, an unknown cell, a truncated file and more); each must fail exactly its own verdicts.
+It needs the git history for the old RTL.
+
