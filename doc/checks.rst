@@ -167,9 +167,9 @@ Four-state reset
 ----------------
 
 Icarus simulates the synthesized netlist with all flops, latches and SRAM words at X. Both
-resets are applied together from time 0 for their minimum lengths (``rst_n`` 16 clk
-cycles, ``hresetn`` 5 hclk cycles, as given in *Interface*, Resets) with both clocks
-running. The run lasts about 340 clk cycles and reads ``STATUS`` twice. It fails when:
+resets are applied together from time 0 (``rst_n`` for its minimum of 16 clk cycles,
+``hresetn`` for 5 hclk cycles, three fewer than its minimum in *Interface*, Resets, which
+covers a start handshake that no power-up has) with both clocks running. The run lasts about 340 clk cycles and reads ``STATUS`` twice. It fails when:
 
 * ``est_ready`` or ``res_valid`` is X or Z on any clk edge from the third on, or high while
   ``rst_n`` is low

@@ -3,9 +3,11 @@ Timing constraints
 
 The ranging estimator has two clocks and is timed in two modes. In functional mode
 (``func``) the core clock ``clk`` runs at 892.857 ps and the AHB-Lite clock ``hclk`` at
-2500 ps. In scan shift mode (``shift``) the tester drives both at 10 ns. Each mode has
-its own SDC, and the functional one is also the flow's SDC. Both are in ps and fF, as the
-ASAP7 libraries are.
+2500 ps, the fast ends of their ranges (*Integration notes*, Clocks). A slower clock within
+its range only adds slack to the paths within its domain, and the crossings are reasoned
+below for the whole ranges. In scan shift mode (``shift``) the tester drives both at 10 ns.
+Each mode has its own SDC, and the functional one is also the flow's SDC. Both are in ps
+and fF, as the ASAP7 libraries are.
 
 Clocks
 ------
@@ -57,8 +59,8 @@ The handshake signal that runs against its stream (``est_ready`` out, ``res_read
 takes its stream's budget. These numbers fit the port paths planned in the specification
 (Pipeline and timing budget). There are about 480 ps from the ``est_*`` pins to the first
 register, 390 ps from ``pause`` and 460 ps from the last register to ``res_*``, and every
-port register stands next to its pin. ``hresetn`` is released synchronously by the SoC, so
-it is an ordinary AHB-Lite input.
+port register stands next to its pin. ``hresetn`` is timed as an AHB-Lite input, because its
+release is synchronous. Its assertion may be asynchronous (Asynchronous paths).
 
 In shift mode every input has 40% of the 10 ns period outside (4000 ps) and every output
 45% (4500 ps), except ``scan_out``, which keeps 40%. ``rst_n`` is one of these inputs,
@@ -97,7 +99,7 @@ Asynchronous paths
 ------------------
 
 Only the paths that the specification names as crossings (Clocks and resets) cross
-between the clocks, and ``rst_n`` is the only asynchronous input. Each of them keeps a
+between the clocks, and ``rst_n`` is the only input with an exception. Each of them keeps a
 ``set_max_delay -ignore_clock_latency`` of one clk period (892.857 ps), counted from the
 launching register's clock pin to the capturing register's data pin, with neither tree
 counted. Its hold check is removed with ``set_false_path -hold``, because the edges of two
@@ -117,19 +119,35 @@ clk, hclk                                func,       ``u_register_file.u_ack_syn
 We chose the bound as follows.
 
 * The synchronizers work with any bound. The bound decides how late a level can be seen.
-  At one clk period, which is also less than one hclk period, every first stage takes a new
-  level by the second edge of its own clock after the launching edge.
+  It is one clk period at 1.12 GHz, less than one period of either clock anywhere in their
+  ranges, so every first stage takes a new level by the second edge of its own clock after
+  the launching edge.
 * ``rst_n`` reaches only the first stage of the reset synchronizer while ``test_mode`` is
   low. Its change is taken one edge late at worst, which the minimum reset length of 16
   clk cycles covers.
-* The core reset state reaches the first stage of ``u_core_reset_sync`` by the second hclk
-  edge and ``STATUS.CORE_RESET`` by the third. This is the three hclk cycles that the
-  interface allows (Resets).
+* The core reset state, launched by the reset synchronizer's second stage, reaches the first
+  stage of ``u_core_reset_sync`` by the second hclk edge and ``STATUS.CORE_RESET`` by the
+  third. This is the three hclk cycles that the interface allows (Resets). The returned
+  acknowledge (``u_sequencer.ack_return``) reaches ``BUSY`` in the same way.
 * The configuration registers change only on writes taken while ``BUSY`` is low, and the
   ``START`` write comes at least one hclk cycle after the last of them. The shadow
   registers load two clk edges after the request enters its synchronizer, at the earliest
-  2500 + 2 x 892.857 = 4286 ps after the last configuration change. The bound has the
-  configuration settled after 892.857 ps, which leaves 3393 ps.
+  2500 + 2 x 892.857 = 4286 ps after the last configuration change, with both clocks at the
+  fast ends of their ranges, and later at any slower pair. The bound has the configuration
+  settled after 892.857 ps, which leaves 3393 ps. This holds only with the clocks within
+  their ranges and ``hresetn`` at least its minimum length (*Interface*, Resets). With
+  ``clk`` far below its range (100 MHz, for example), the core can take a request that a
+  fabric reset has cleared after the first writes that follow the reset, and the
+  configuration then changes as the shadow registers load.
+
+``hresetn`` needs no exception, although its assertion may be asynchronous. The pin reaches
+only the first stage of ``u_register_file.u_fabric_reset_sync`` and input A of the kit cell
+``u_register_file.u_bus_reset`` (NOR2xp33_ASAP7_75t_L), whose input B is the synchronizer
+output. While that output is high, the gate's output stays low whatever the pin does, so a
+fall of the pin near an hclk edge can only leave the first stage metastable, which the
+second stage absorbs. The release is synchronous, and the paths that it drives through the
+NOR2 to the bus state flops are timed within the AHB-Lite input budget. No configuration
+flop depends on the pin within a cycle.
 
 In shift mode the tester drives ``clk`` and ``hclk`` on separate pins, and their trees are
 not balanced against each other. Every chain keeps to one clock, so no shift path crosses,

@@ -10,7 +10,7 @@ Ports
 =================  ====  =======  ========  ===================================================
 Port               Dir   Width    Clock     Function
 =================  ====  =======  ========  ===================================================
-``clk``            in    1                  core clock, 1.12 GHz
+``clk``            in    1                  core clock, 560 MHz to 1.12 GHz
 ``rst_n``          in    1        async     core reset, active low
 ``est_valid``      in    1        clk       a beat is offered
 ``est_ready``      out   1        clk       the block takes the beat
@@ -22,8 +22,9 @@ Port               Dir   Width    Clock     Function
 ``res_valid``      out   1        clk       a result is offered
 ``res_ready``      in    1        clk       the sink takes the result
 ``res_data``       out   64       clk       result word
-``hclk``           in    1                  fabric clock, 400 MHz
-``hresetn``        in    1        hclk      fabric reset, active low, released synchronously
+``hclk``           in    1                  fabric clock, 250 to 400 MHz
+``hresetn``        in    1        hclk      fabric reset, active low, asserted asynchronously
+                                            or synchronously, released synchronously
 ``hsel``           in    1        hclk      AHB-Lite slave select
 ``haddr``          in    12       hclk      byte address
 ``htrans``         in    2        hclk      transfer type
@@ -40,7 +41,8 @@ Port               Dir   Width    Clock     Function
 ``scan_out``       out   8                  scan chain outputs
 =================  ====  =======  ========  ===================================================
 
-In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0. Every output
+then comes from registers clocked by its port's clock, with no path from an input.
 
 Both stream ports follow the usual valid/ready rules. A transfer happens on a clk edge
 where valid and ready are both high. Once valid is high it stays high, with its data
@@ -75,9 +77,9 @@ Address      Register          Access  Fields
 ===========  ================  ======  ==========================================================
 
 Configuration registers (``MASK``, ``THRESHOLD``, ``WINDOW_s``, ``COUPLING_s_o`` and, in release
-1.2, ``PATHS``) are cleared when both resets are seen. ``PATHS`` clears to 3, which searches
-four paths as release 1.1 does, and every other register to 0. Bits 31..2 of ``PATHS`` read
-as 0.
+1.2, ``PATHS``) are cleared when the register file sees both resets (Resets). ``PATHS`` clears
+to 3, which searches four paths as release 1.1 does, and every other register to 0. Bits
+that a register does not define read as 0, and writes to them are ignored.
 
 ``BUSY`` is high from an accepted ``START`` until the core has ended the round and the
 handshake has returned. While ``BUSY`` is high, a write to a configuration register or to
@@ -85,7 +87,8 @@ handshake has returned. While ``BUSY`` is high, a write to a configuration regis
 decided in the address phase, so the transfer right after an accepted ``START`` already
 sees ``BUSY``. Reads, and writes to
 ``STATUS``, are always allowed. ``CORE_RESET`` shows the core reset as seen through its
-synchronizer, and ``CORE_RESET_SEEN`` is set while it is high.
+synchronizer, and ``CORE_RESET_SEEN`` is set while it is high. It is set on the hclk edge
+after ``CORE_RESET`` rises, so one read can show ``CORE_RESET`` without it.
 
 Result word
 -----------
@@ -113,10 +116,11 @@ Round operation
    and raises ``est_ready``. Beats
    are accepted until every station in the mask has all 249 of its beats.
 #. The core searches, and sends one result for each station in the mask.
-#. The round ends when the last result has entered the result FIFO. ``BUSY`` falls a few
-   hclk cycles later.
+#. The round ends when the last result has entered the result FIFO. ``BUSY`` falls at most
+   4 clk and 2 hclk cycles later, not counting paused clk cycles.
 
-A round with an empty mask takes no beats, sends no result and ends at once.
+A round with an empty mask takes no beats and sends no result. ``BUSY`` falls at most 12 clk
+and 5 hclk cycles, not counting paused clk cycles, after its ``START``.
 
 Ingest rules
 ~~~~~~~~~~~~
@@ -133,7 +137,11 @@ Each station in the mask has a beat counter, 0 at the start of the round.
 
 ``est_ready`` is low outside the ingest phase, during a core reset and while the skid
 buffer is full. The ingest phase ends, and ``est_ready`` falls, once every station in the
-mask is complete. Beats still in the skid buffer then are discarded.
+mask is complete. Beats still in the skid buffer then are discarded. ``est_ready`` falls at
+most 5 clk cycles, not counting paused cycles, after the transfer of the beat that completes
+the last station of the mask, and 3 cycles after it if no pause came during the ingest
+phase. At most 4 further beats (3 without a pause) are therefore taken, and they are
+discarded.
 
 Outcomes where requests meet
 ----------------------------
@@ -163,36 +171,85 @@ handshake rules throughout. Results are the same, bit for bit, with and without 
 Resets
 ------
 
+We name the clk edges after ``rst_n`` falls c1, c2 and c3, and the hclk edges that sample
+``hresetn`` low e1, e2, e3 and so on.
+
 ===============================  ==============================================================
 Event                            Effect
 ===============================  ==============================================================
-``rst_n`` low (core alone)       From the second clk edge after ``rst_n`` falls, ``est_ready`` and
-                                 ``res_valid`` are low and every clk flop is cleared, also during
-                                 a pause. The round is aborted and the result FIFO emptied. The
-                                 register file keeps its configuration, ``STATUS.CORE_RESET``
-                                 rises within three hclk cycles, and ``BUSY`` falls once the
-                                 handshake has returned. A request that the core had not yet
-                                 taken is taken after the reset.
-``hresetn`` low (fabric alone)   From the next hclk edge the bus interface, ``START``, the
-                                 request and ``STATUS`` are cleared. The configuration registers
-                                 keep their values. A round that the core has taken runs on
-                                 with the configuration it copied, and ``BUSY`` stays high
-                                 until the core's acknowledge has fallen.
-both low                         Everything is cleared, the configuration registers too.
+``rst_n`` low (core alone)       The reset synchronizer's output falls on c2, so ``est_ready``
+                                 and ``res_valid`` are low from c2. Every clk flop is cleared
+                                 on c3, also during a pause, except the request synchronizer
+                                 and the returned acknowledge, which follow the start
+                                 handshake. The round is aborted and the result FIFO emptied.
+                                 The register file keeps its configuration, and
+                                 ``STATUS.CORE_RESET`` rises within three hclk cycles of c2. A
+                                 request that the core took before c2 ends with the aborted
+                                 round: the register file drops it, ``BUSY`` falls once the
+                                 acknowledge has returned, and the round is never run again. A
+                                 take on c2 or later does not stand. The request then stays in
+                                 the register file, as one not yet taken does, and the core
+                                 takes it after the reset and runs the round with the
+                                 configuration that was written.
+``hresetn`` low (fabric alone)   A transfer whose data phase ends on e1 or e2 completes
+                                 normally: a configuration write is applied, and a ``START``
+                                 sets the request. From e3 on, while ``hresetn`` is low, the
+                                 bus interface, ``START``, the request, ``STATUS`` and
+                                 ``ROUNDS`` are cleared on every edge. A transfer ending on e3
+                                 still writes a configuration register or returns its read
+                                 data, but a ``START`` or a ``STATUS`` write ending there has
+                                 no effect. A transfer ending from e4 to the first edge that
+                                 samples ``hresetn`` high has no effect and gets OKAY. A
+                                 cleared request runs only if the core had taken it: that round
+                                 runs on with the configuration it copied, and ``BUSY`` stays
+                                 high until the core's acknowledge has fallen. The
+                                 configuration registers keep their values unless the register
+                                 file also sees the core reset (both low). The release acts on
+                                 the first hclk edge that samples ``hresetn`` high.
+both low                         From e3 to the second hclk edge that samples ``hresetn`` high
+                                 again, the configuration registers are cleared on every edge
+                                 at which ``STATUS.CORE_RESET`` is high. Everything else is
+                                 cleared as by each reset alone. A configuration write that
+                                 ends on an edge of the clear is still applied, and the clear
+                                 acts again on the next edge if both resets are still seen, so
+                                 a write in the first cycle after ``hresetn`` is released
+                                 stands although the core reset is still seen. A fabric reset
+                                 that begins as a core reset ends therefore clears the
+                                 configuration only if ``CORE_RESET`` is still high on e3. This
+                                 holds whenever ``hresetn`` falls at least one hclk cycle
+                                 before ``rst_n`` rises, and never when it falls three clk
+                                 cycles or more after it.
 ===============================  ==============================================================
 
-Beats transferred before the core reset takes effect are lost with the round. After the
-reset, each station's stream is taken up again at its next ``est_first``. Results
-transferred before the reset takes effect are complete and valid.
+Beats transferred before c2 are lost with the round. After the reset, each station's stream
+is taken up again at its next ``est_first``. Results transferred before c2 are complete and
+valid.
 
-Minimum lengths:
+Minimum lengths, which hold at every clock pair in the ranges of the Ports table:
 
-* ``rst_n``: 16 clk cycles (14.3 ns), with ``clk`` running. This covers the two
-  synchronizer edges, the clearing edge and three hclk cycles for ``CORE_RESET``.
-* ``hresetn``: 5 hclk cycles (12.5 ns), with ``hclk`` running. This covers the handshake
-  round trip of two clk and two hclk synchronizer edges.
-* Both together: 16 clk cycles and 5 hclk cycles, overlapping by at least 5 hclk cycles,
-  so that the register file sees the core reset while it is itself in reset.
+* ``rst_n``: 16 clk cycles (14.3 ns at 1.12 GHz), with ``clk`` running. This keeps the core
+  reset state high for at least 15 clk cycles (13.4 ns at 1.12 GHz), so that the register
+  file samples it on at least three hclk edges at 250 MHz and sets ``CORE_RESET_SEEN``. It
+  also covers the two synchronizer edges and the clearing edge.
+* ``hresetn``: 8 hclk cycles (20 ns at 400 MHz), with ``hclk`` running. The request is
+  cleared on e3, and the core can still take it up to two clk cycles and one crossing bound
+  (892.857 ps, *Timing constraints*, Asynchronous paths) later, for example on the first clk
+  edge after a pause or a core reset. The acknowledge of that take reaches ``BUSY`` one clk
+  cycle, one crossing bound and the two edges of the acknowledge synchronizer after the take.
+  From e1 this adds up to 4 hclk cycles, 3 clk cycles and two crossing bounds, at most 6.9
+  hclk cycles (with ``clk`` at 560 MHz and ``hclk`` at 400 MHz), and ``BUSY`` must show
+  such a round to the first transfer after the release. The minimum of 8 leaves more than
+  one hclk cycle beyond that.
+* Both together: each for its own minimum, overlapping by at least three clk cycles and one
+  hclk cycle (at most 9.4 ns, with ``clk`` at 560 MHz and ``hclk`` at 250 MHz). ``rst_n``
+  then falls at least three clk cycles before the last hclk edge that samples ``hresetn``
+  low, so the core reset state, two clk edges and one crossing bound after ``rst_n`` falls,
+  reaches the first stage of its synchronizer in the register file by that edge. ``hresetn``
+  falls at least one hclk cycle before ``rst_n`` rises, so e1 comes before the end of the
+  core reset reaches that stage. Both synchronizers have two stages, so the register file
+  sees both resets together on at least one hclk edge and clears the configuration
+  registers.
 
-No port accepts a transfer while the logic behind it is in reset. A transfer in the first
-cycle after a reset ends is taken normally.
+The stream ports take no transfer from c2 until the core reset ends, and a bus transfer that
+ends after e3 has no effect until the fabric reset ends. A transfer in the first cycle after
+a reset ends is taken normally.

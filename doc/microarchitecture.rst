@@ -41,7 +41,7 @@ placed with its loads.
 Top-level configuration vector
 ------------------------------
 
-``cfg[459:0]`` from the register file to the sequencer, and ``shadow[459:0]`` from the
+``cfg[461:0]`` from the register file to the sequencer, and ``shadow[461:0]`` from the
 sequencer to the other units, have the layout
 
 =============  ======================================================================
@@ -52,6 +52,7 @@ Bits           Field
 75..36         windows, station ``s`` in bits ``36 + 10s + 9 .. 36 + 10s`` (signed)
 459..76        coupling entries, entry ``e = 3s + (o < s ? o : o - 1)`` for ``s != o`` in bits
                ``76 + 32e + 31 .. 76 + 32e`` (real in the low 16 bits)
+461..460       ``PATHS``, the number of paths searched for each station, minus one
 =============  ======================================================================
 
 Units
@@ -152,19 +153,35 @@ Units
   directly, and ``est_ready`` is low during reset and outside the ingest phase.
 
 ``sequencer``
-  Holds the pause pipeline (``pause`` to ``pause_pin`` to ``run_core``, ``run_bank[2:0]``), the
-  start request synchronizer, the configuration shadow and ``start_ack``, and the round
-  schedule. Drives ``ingest_start``, ``coarse_start``, ``cancel_start``, ``path_start``,
-  ``update_start``, the tone reader's pass command, the lane 0 ``dly_shift`` and ``dly_in``,
-  and ``round_abort``. A coarse pass pushes ``64 * (window + p * LANES + i)``, a fine pass
+  Holds the pause pipeline (``pause`` to ``pause_pin`` to ``run_core``, ``run_bank[2:0]``),
+  the start handshake, the configuration shadow and the round schedule. The request
+  synchronizer is a ``synchronizer_noreset``. A take needs the idle state, the synchronized
+  request high, and both the round's acknowledge ``ack`` and the returned acknowledge
+  ``ack_return`` low. It loads the shadow and sets ``ack``, which the core reset clears.
+  ``start_ack`` is ``ack_return``, a flop on the free-running ``clk`` without reset, loaded
+  with ``(ack & rst_n) | (ack_return & request_sync)``. It therefore rises on the edge after
+  a take only if the core reset has not taken effect by then, and once risen it falls only
+  after ``ack`` has fallen and the request is seen low. Drives ``ingest_start``,
+  ``coarse_start``, ``cancel_start``, ``path_start``, ``update_start``, the tone reader's
+  pass command, the lane 0 ``dly_shift`` and ``dly_in``, and ``round_abort``. A coarse pass
+  pushes ``64 * (window + p * LANES + i)``, a fine pass
   ``candidate_base + i * candidate_step``, lane ``LANES - 1`` first. The round ends when the
   detector is not busy after the last station.
 
 ``register_file``
-  The AHB-Lite slave of :doc:`interface` on ``hclk`` and ``hresetn``. Outputs ``cfg[459:0]``
+  The AHB-Lite slave of :doc:`interface` on ``hclk`` and ``hresetn``. Outputs ``cfg[461:0]``
   and ``start_req``. Inputs ``start_ack`` and ``core_reset`` (clk-domain levels), each through
-  its own ``synchronizer``. The ``start_ack`` synchronizer has no reset, so that a fabric reset
-  alone keeps ``BUSY`` while the core holds its acknowledge.
+  its own ``synchronizer_noreset``. The ``start_ack`` synchronizer has no reset, so that a
+  fabric reset alone keeps ``BUSY`` while the core holds its acknowledge.
+
+  ``hresetn`` enters a third ``synchronizer_noreset``, ``u_fabric_reset_sync``, with output
+  ``fabric_reset_sync_n``. The kit cell ``u_bus_reset`` (``NOR2xp33_ASAP7_75t_L``, A =
+  ``hresetn``, B = ``fabric_reset_sync_n``) is the synchronous clear of the bus state, the
+  request, ``STATUS`` and the round count. It acts from the third hclk edge that samples
+  ``hresetn`` low until the release. No cell but this one and the synchronizer's first stage
+  sees the pin. The configuration registers are cleared while ``fabric_reset_sync_n`` is low
+  and the synchronized core reset is high, and a write in the same cycle is applied over the
+  clear.
 
 Shared arithmetic
 -----------------

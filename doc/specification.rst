@@ -198,7 +198,8 @@ Each pass streams 996 tones at one tone a cycle. At eight lanes a four-station r
 four paths, two rounds), with the tap scans and profile updates between fine passes. We
 count about 1,020 cycles for each pass with its fill and drain, 600 for the cancellation
 and 110 for each path's scan and update, which gives about 51,800 cycles against the
-64,000 allowed. At another lane count the allowance is ``64,000 * 8 / LANES``.
+64,000 allowed. At the six lanes that are built, the allowance is ``64,000 * 8 / 6`` =
+85,333 cycles.
 
 The figure is counted from the first accepted beat to the last result transfer, with the
 source at full rate and the sink always ready. The workload run of the testbench prints
@@ -207,7 +208,7 @@ it as ``FIGURE round_cycles N``.
 At the six lanes that are built, a station takes six coarse passes and each path three
 fine rounds (spacings 11, 2 and 1). The four-station round with four paths then counts 996
 beats, 24 coarse passes, the cancellation and 48 fine passes, about 76,800 cycles by the
-counts above against 85,333 allowed, and the testbench measures 76,602.
+counts above against that allowance, and the testbench measures 76,602.
 
 In release 1.2 a round with one path for each station (``PATHS = 0``) has 12 fine passes
 and 4 tap scans and no profile update:
@@ -241,7 +242,7 @@ Unit                          Clock       Function
                                           shadow, round and pass schedule
 ``register_file``             hclk        AHB-Lite slave and configuration registers
 ``clock_gate``                            ICG cell wrapper
-``synchronizer``                          two-flop synchronizer wrapper
+``synchronizer_noreset``                  two-flop synchronizer without reset
 ``reset_synchronizer``                    core reset synchronizer
 ``sram_wrapper``                          wrapper of fakeram_256x128 or fakeram7_128x64 with
                                           request register, read capture and pause hold
@@ -343,23 +344,47 @@ Clock      Port     Period                               Domain
 ``hclk``   hclk     2.5 ns (400 MHz), asynchronous       register file and its side of the crossings
 =========  =======  ===================================  ===========================================
 
+The periods are the fast ends of the ranges that the block allows (*Integration notes*,
+Clocks).
+
 The core reset ``rst_n`` is asynchronous to both clocks. The reset synchronizer samples it
 on two clk edges, for assertion and release alike, and its output is the synchronous
-reset of every clk flop. A registered reset changes the ports only on clock edges, so a
-neighbour never sees ``est_ready`` or ``res_valid`` fall inside its setup window. In test mode
-the synchronizer is bypassed and the pin drives the reset directly.
+reset of every clk flop. The output closes ``est_ready`` and ``res_valid`` on the edge on
+which it falls, and the units' flops are cleared on the edge after. A registered reset
+changes the ports only on clock edges, so a neighbour never sees ``est_ready`` or
+``res_valid`` fall inside its setup window. In test mode the synchronizer is bypassed and
+the pin drives the reset directly.
 
-The fabric reset ``hresetn`` is released synchronously to hclk by the SoC, as AHB-Lite
-requires. It is used directly as the synchronous reset of the hclk domain and is timed as
-an AHB-Lite input, so a transfer in the first cycle after its release is taken.
+The fabric reset ``hresetn`` may be asserted asynchronously, and the SoC releases it
+synchronously to hclk, as AHB-Lite requires. It enters a two-flop synchronizer. The bus
+interface, the request, ``STATUS`` and the round count are cleared through one kit NOR2
+cell of the pin and the synchronizer output, on every hclk edge from the third that samples
+``hresetn`` low until the release. The release therefore acts at once and is timed as an
+AHB-Lite input, and a transfer in the first cycle after it is taken. The configuration
+registers see only the synchronizer output, and they are cleared only while it shows the
+fabric reset and the synchronized core reset is high.
 
 Configuration crosses from hclk to clk by a four-phase handshake on two synchronized
-levels, ``start_req`` and ``start_ack``. The core copies the configuration into its shadow
-registers with an enable that follows from the synchronized request. The core holds
-``start_ack`` until the round has ended and the request has fallen, and the register file
-is busy while ``start_req`` or its synchronized ``start_ack`` is high, so no configuration
-register changes between the request and the end of the round. The core's reset state
-returns to hclk through a synchronizer. No other signal crosses.
+levels, ``start_req`` and ``start_ack``:
+
+#. A ``CONTROL`` write of 1 while ``BUSY`` is low sets the request.
+#. The core's two-flop request synchronizer sees it, and the sequencer, when idle, takes
+   it. The take copies the configuration into the shadow registers, with an enable that
+   follows from the synchronized request, and raises the acknowledge.
+#. The acknowledge returns to hclk from its own flop on the free-running clk
+   (``start_ack``) through a two-flop synchronizer, and the register file clears the
+   request.
+#. The core drops the acknowledge at the end of the round, once it sees the request low.
+
+The register file is busy while ``start_req`` or its synchronized ``start_ack`` is high.
+With the clocks within their ranges and each reset at least its minimum length, no
+configuration register changes between the request and the end of the round. The returned
+acknowledge rises on the clk edge after a take only if the core reset has not taken effect
+by then, and once risen it falls only after the request is seen low, so a core reset cannot
+cut it short. A take on the edge on which the core reset takes effect does not stand, and
+the request stays for the core to take after the reset. Neither the request synchronizer nor
+the returned acknowledge has a reset. The core's reset state returns to hclk through a
+synchronizer. No other signal crosses.
 
 The effect of each reset alone, and each reset's minimum length, are given in
 :doc:`interface`.
@@ -379,7 +404,7 @@ These flops keep running during a pause:
 * the pause pipeline and the reset synchronizer
 * the ingest's input side: the skid buffer, its pointers and ``est_ready``
 * the detector's result FIFO read pointer and the result port register
-* every synchronizer, and the whole hclk domain
+* every synchronizer, the sequencer's returned acknowledge, and the whole hclk domain
 * each SRAM wrapper's read-pending and hold-valid flags, and its hold register, whose own
   clock gate opens only when a read completes on a freeze edge
 * the spare flops (*Floorplan*, Spare cells), which load 0 and feed only the scan chains
