@@ -63,8 +63,9 @@ module register_file (
     .sync_out(fabric_reset_sync_n)
   );
 
-  // One kit gate joins the pin to the synchronizer output, so that no other cell sees the
-  // pin and the masking cannot be restructured into a gate that glitches.
+  // One kit gate joins the pin to the synchronizer output, so that the masking cannot be
+  // restructured into a gate that glitches. Apart from it the pin reaches only the
+  // synchronizer and the two response flops below.
   wire bus_reset;
 
   NOR2xp33_ASAP7_75t_L u_bus_reset (
@@ -134,21 +135,32 @@ module register_file (
   // BUS STATE
   always @(posedge hclk) begin
     if (bus_reset) begin
-      data_valid   <= 1'b0;
-      data_write   <= 1'b0;
-      data_word    <= 10'd0;
-      data_busy    <= 1'b0;
-      error_first  <= 1'b0;
-      error_second <= 1'b0;
+      data_valid <= 1'b0;
+      data_write <= 1'b0;
+      data_word  <= 10'd0;
+      data_busy  <= 1'b0;
     end else begin
-      data_valid   <= take_good;
-      error_first  <= take_error;
-      error_second <= error_first;
+      data_valid <= take_good;
       if (take) begin
         data_write <= hwrite;
         data_word  <= word;
         data_busy  <= busy_ahead;
       end
+    end
+  end
+
+  // RESPONSE
+  // AHB-Lite wants a slave in reset to show OKAY, so the two response flops are cleared
+  // from the first edge that samples hresetn low, straight from the pin. They drive only
+  // hreadyout and hresp, so a fall of the pin near an edge can upset no more than the
+  // response seen by a master that is itself in reset.
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      error_first  <= 1'b0;
+      error_second <= 1'b0;
+    end else begin
+      error_first  <= take_error;
+      error_second <= error_first;
     end
   end
 
