@@ -50,11 +50,12 @@ module register_file (
 
   // FABRIC RESET
   // hresetn may be asserted asynchronously and is released synchronously. Its assertion
-  // acts through a two-flop synchronizer, so that no flop samples the pin while it can
-  // change near an edge: the bus state is cleared from the third hclk edge that samples
-  // hresetn low. Its release acts at once, on the first hclk edge that samples it high,
-  // where the pin meets the bus inputs' timing. While the synchronizer output is high the
-  // pin has no effect, and the configuration registers see only the synchronizer output.
+  // reaches the bus state through a two-flop synchronizer, so that no flop that feeds the
+  // configuration samples the pin while it can change near an edge: the bus state is
+  // cleared from the third hclk edge that samples hresetn low. Its release acts at once,
+  // on the first hclk edge that samples it high, where the pin meets the bus inputs'
+  // timing. While the synchronizer output is high the pin has no effect on the bus state,
+  // and the configuration registers see only the synchronizer output.
   wire fabric_reset_sync_n;
 
   synchronizer_noreset u_fabric_reset_sync (

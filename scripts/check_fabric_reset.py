@@ -29,6 +29,8 @@ STAGE_ONE = re.compile(r"u_register_file{0}u_fabric_reset_sync{0}stage1(_reg)?(\
 STAGE_TWO = re.compile(r"u_register_file{0}(u_fabric_reset_sync{0}(stage2|sync_out)|fabric_reset_sync_n)(_reg)?(\[0\])?"
                        .format(SEPARATOR))
 BUS_RESET = re.compile(r"u_register_file{0}u_bus_reset".format(SEPARATOR))
+# The AHB-Lite response flops, which the pin clears from the first edge of the reset
+RESPONSE_FLOP = re.compile(r"u_register_file{0}(error_first|error_second)(_reg)?(\[0\])?".format(SEPARATOR))
 CONFIG_FLOP = re.compile(r"u_register_file{0}(?P<group>mask|threshold|windows|couplings|paths|cfg)(_reg)?"
                          r"(\[(?P<index>\d+)\]|_(?P<flat>\d+)_?)(_reg)?".format(SEPARATOR))
 
@@ -682,6 +684,49 @@ def check(arguments, verdicts):
         sync_loads = [load for load in reached if load == (stage_one, "D")]
         gate_loads = [load for load in reached if load[0] == gate]
         others = [load for load in reached if load not in sync_loads and load not in gate_loads]
+
+        # Other loads may only lead, through logic, to the response flops
+        response_ends = set()
+        stray = []
+        for load in others:
+            instance = load[0]
+            if instance == PORT:
+                stray.append(load)
+                continue
+            if kind(instance) == "flop":
+                if RESPONSE_FLOP.fullmatch(instance):
+                    response_ends.add(instance)
+                else:
+                    stray.append(load)
+                continue
+            if kind(instance) != "gate":
+                stray.append(load)
+                continue
+            seen = set()
+            pending = list(output_nets(instance))
+            stray_before = len(stray)
+            reached_response = False
+            while pending:
+                net = pending.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for next_instance, next_pin in design.loads.get(net, []):
+                    if next_instance == PORT or kind(next_instance) == "macro":
+                        stray.append((next_instance, next_pin))
+                    elif kind(next_instance) == "flop":
+                        if RESPONSE_FLOP.fullmatch(next_instance):
+                            response_ends.add(next_instance)
+                            reached_response = True
+                        else:
+                            stray.append((next_instance, next_pin))
+                    else:
+                        pending.extend(output_nets(next_instance))
+            if not reached_response and len(stray) == stray_before:
+                stray.append(load)
+        others = stray
+        info("response flops", "%d reached from %s through logic%s" % (
+            len(response_ends), RESET_PORT, examples(sorted(response_ends))))
         if len(gate_loads) == 1:
             reset_pin = gate_loads[0][1]
         problems = ["other pins" + examples([pin_text(*load) for load in others], 5)] if others else []
