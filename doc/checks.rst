@@ -436,8 +436,9 @@ Fabric reset
 ``hresetn`` may be asserted asynchronously, so no configuration flop may see the pin within
 a cycle. ``make check-fabric-reset`` (``scripts/check_fabric_reset.py``) reads a gate-level
 netlist, the ECO stage's ``7_eco.v`` unless ``FABRIC_RESET_NETLIST`` names another, and
-requires that the pin, through buffers and inverters, reaches only the first stage of its
-synchronizer and one input of the NOR2 ``u_register_file.u_bus_reset``; that the NOR2's
+requires that the pin, through buffers and inverters, reaches the first stage of its
+synchronizer and one input of the NOR2 ``u_register_file.u_bus_reset``, and through logic
+nothing but the two AHB-Lite response flops (``error_first``, ``error_second``); that the NOR2's
 other input comes from the second stage, which alone loads the first (a scan input aside);
 and that no input pin of the 462 configuration flops has the pin in its combinational
 cone. The configuration flops are found by name, as ``cfg`` bits or by register, and all

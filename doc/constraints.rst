@@ -141,9 +141,10 @@ We chose the bound as follows.
   configuration then changes as the shadow registers load.
 
 ``hresetn`` needs no exception, although its assertion may be asynchronous. The pin reaches
-only the first stage of ``u_register_file.u_fabric_reset_sync`` and input A of the kit cell
+the first stage of ``u_register_file.u_fabric_reset_sync``, input A of the kit cell
 ``u_register_file.u_bus_reset`` (NOR2xp33_ASAP7_75t_L), whose input B is the synchronizer
-output. While that output is high, the gate's output stays low whatever the pin does, so a
+output, and the two AHB-Lite response flops, which it clears at once and which drive only
+``hreadyout`` and ``hresp``. While that output is high, the gate's output stays low whatever the pin does, so a
 fall of the pin near an hclk edge can only leave the first stage metastable, which the
 second stage absorbs. The release is synchronous, and the paths that it drives through the
 NOR2 to the bus state flops are timed within the AHB-Lite input budget. No configuration

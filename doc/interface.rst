@@ -191,9 +191,11 @@ Event                            Effect
                                  the register file, as one not yet taken does, and the core
                                  takes it after the reset and runs the round with the
                                  configuration that was written.
-``hresetn`` low (fabric alone)   A transfer whose data phase ends on e1 or e2 completes
-                                 normally: a configuration write is applied, and a ``START``
-                                 sets the request. From e3 on, while ``hresetn`` is low, the
+``hresetn`` low (fabric alone)   From e1 on, while ``hresetn`` is low, the response is OKAY
+                                 (``hreadyout`` high, ``hresp`` low), and a transfer that would
+                                 get an ERROR has no effect. Any other transfer whose data
+                                 phase ends on e1 or e2 completes normally: a configuration
+                                 write is applied, and a ``START`` sets the request. From e3 on, while ``hresetn`` is low, the
                                  bus interface, ``START``, the request, ``STATUS`` and
                                  ``ROUNDS`` are cleared on every edge. A transfer ending on e3
                                  still writes a configuration register or returns its read

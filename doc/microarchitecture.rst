@@ -178,8 +178,10 @@ Units
   ``fabric_reset_sync_n``. The kit cell ``u_bus_reset`` (``NOR2xp33_ASAP7_75t_L``, A =
   ``hresetn``, B = ``fabric_reset_sync_n``) is the synchronous clear of the bus state, the
   request, ``STATUS`` and the round count. It acts from the third hclk edge that samples
-  ``hresetn`` low until the release. No cell but this one and the synchronizer's first stage
-  sees the pin. The configuration registers are cleared while ``fabric_reset_sync_n`` is low
+  ``hresetn`` low until the release. Apart from this cell and the synchronizer's first stage,
+  the pin reaches only the two response flops (``error_first``, ``error_second``), which it
+  clears from the first edge that samples it low and which drive only ``hreadyout`` and
+  ``hresp``. The configuration registers are cleared while ``fabric_reset_sync_n`` is low
   and the synchronized core reset is high, and a write in the same cycle is applied over the
   clear.
 

@@ -362,7 +362,9 @@ cell of the pin and the synchronizer output, on every hclk edge from the third t
 ``hresetn`` low until the release. The release therefore acts at once and is timed as an
 AHB-Lite input, and a transfer in the first cycle after it is taken. The configuration
 registers see only the synchronizer output, and they are cleared only while it shows the
-fabric reset and the synchronized core reset is high.
+fabric reset and the synchronized core reset is high. The two flops of the AHB-Lite
+response alone are cleared straight from the pin, from the first edge that samples
+``hresetn`` low, so the slave shows OKAY while in reset.
 
 Configuration crosses from hclk to clk by a four-phase handshake on two synchronized
 levels, ``start_req`` and ``start_ack``:
