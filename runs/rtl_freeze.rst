@@ -127,21 +127,27 @@ fold:
   only synchronized signals.
 
 The behaviour is stated in the interface's reset table, the specification's Clocks and
-resets and the integration notes' Start handshake. From this commit the RTL stays as it
-is.
+resets and the integration notes' Start handshake.
 
-Synthesis of the mended RTL (``make synth`` in the whole run's own checkout, eight
-threads, 76 s), against the folded RTL:
+The first whole run of 3a3c3d6 failed sign-off's gate simulation: from a random start, the
+two AHB-Lite response flops kept their state for two edges of the power-up fabric reset,
+since they were cleared behind the ``hresetn`` synchronizer with the rest of the bus state
+(``runs/reset_mend.rst``). Commit 782d82d clears them straight from the pin again, and
+a41f755 corrects the comment above the synchronizer. The freeze stands at a41f755, and from
+there the RTL stays as it is.
 
-=========================  ==========================  ==========================
-Item                       Folded (697ed11)            Reset mend (3a3c3d6)
-=========================  ==========================  ==========================
-standard cells             67,294                      67,577
-standard-cell area         9,364.6 um2                 9,398.2 um2
-flops                      10,589                      10,592
-clock gates                158                         158
-SLVT cells                 12,031 (17.9%)              11,684 (17.3%)
-=========================  ==========================  ==========================
+Synthesis of the mended RTL (``make synth`` in each whole run's own checkout, 76 s at
+eight threads and 81 s at twelve), against the folded RTL:
+
+=========================  ==================  ==================  ==================
+Item                       Folded (697ed11)    3a3c3d6             a41f755
+=========================  ==================  ==================  ==================
+standard cells             67,294              67,577              67,791
+standard-cell area         9,364.6 um2         9,398.2 um2         9,407.8 um2
+flops                      10,589              10,592              10,592
+clock gates                158                 158                 158
+SLVT cells                 12,031 (17.9%)      11,684 (17.3%)      12,439 (18.3%)
+=========================  ==================  ==================  ==================
 
 The three new flops are the two stages of the ``hresetn`` synchronizer and the returned
 acknowledge. The other differences come from the logic optimizer's different choices on
