@@ -52,6 +52,13 @@ global route, 940ee30  groute      70,581    +12.8       0           +9.8 FF   0
 final, 940ee30         final       70,581    +31.3       0           -1.8 FF   0      0 (router)   10,571
 ECO stage, 940ee30     eco         70,585    +30.0       0           +5.9 FF          0 (router)   10,572
 sign-off, 940ee30      sign-off    70,585    +32.2       0           +3.8 FF          clean        10,572
+synthesis, 3a3c3d6     synthesis   67,577                                                          9,398
+placement, 3a3c3d6     placement   67,874    +54.0       0           -14.4 FF         not run      10,242
+clock tree, 3a3c3d6    cts         70,418    +19.0       0           +10.0 FF         not run      10,546
+global route, 3a3c3d6  groute                +11.8       0           +10.0 FF  0      not run
+final, 3a3c3d6         final       70,560    +22.6       0           +0.2 FF   0      0 (router)   10,561
+ECO stage, 3a3c3d6     eco         70,563    +22.6       0           +6.1 FF          0 (router)   10,561
+sign-off, 3a3c3d6      sign-off    70,563    +24.4       0           +6.1 FF          clean        10,561
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures
