@@ -335,8 +335,9 @@ checks: check-views
 # The pin and supply tables of the integration notes, and the excerpt of the broadcast
 # and pause timing record from the last check-timing-report
 .PHONY: pin-table timing-excerpt
+PIN_TABLE_UPDATE ?= doc/integration.rst
 pin-table: views | $(LIBERTY)
-	FINAL_ODB=$(BUILD)/7_eco.odb UPDATE=doc/integration.rst $(OPENROAD) -exit -no_init scripts/pin_table.tcl
+	FINAL_ODB=$(BUILD)/7_eco.odb UPDATE=$(PIN_TABLE_UPDATE) $(OPENROAD) -exit -no_init scripts/pin_table.tcl
 
 # The layout picture of the ECO stage's database, for runs/route.png
 .PHONY: picture
@@ -350,3 +351,12 @@ spare-picture: $(BUILD)/7_eco.odb
 
 timing-excerpt:
 	python3 scripts/broadcast_pause_excerpt.py --update runs/broadcast_pause_timing.rst
+
+# INTEGRATION FIGURES
+# Every figure of the integration notes from this build; CHECKS_LOG is the output of make signoff
+.PHONY: integration-figures integration-figures-faults
+integration-figures:
+	python3 scripts/integration_figures.py . --checks-log $(CHECKS_LOG) --pin-table $(PIN_TABLE_UPDATE)
+
+integration-figures-faults:
+	tests/cases/integration_figures/run_faults.sh . $(CHECKS_LOG) $(PIN_TABLE_UPDATE) build/checks/integration_figures_faults

@@ -227,15 +227,19 @@ the project needs. The ASAP7 platform is read where it lies in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model cases, sign-off of the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), the unit testbenches, the flow through placement, early sign-off on the placed database, the floorplan and scan target check and the spare cell check on the placed database |
+| `make ci` | the test command: model cases, sign-off of the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), the unit testbenches, the reset and start handshake bench, the flow through placement, early sign-off on the placed database, the floorplan and scan target check, the spare cell check on the placed database and the fabric reset check on the synthesis netlist |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views` | one flow stage each, into `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make signoff` | every stage from a clean checkout, `signoff run signoff/ranging_estimator.toml --record` and every own check (`make checks`) |
 | `signoff run signoff/ranging_estimator.toml --release --out build/signoff/release -j 8` | the release bars, after `make signoff` |
-| `make checks` | the own checks on the ECO stage's database: floorplan, cell models, pause freeze, four-state, scan shift, SLVT share, utilization and hold buffers, clock tree, broadcast and pause timing, views, pins and outline, spare cells and the spare check's planted faults |
+| `make checks` | the own checks on the ECO stage's database: floorplan, cell models, pause freeze, four-state, scan shift, SLVT share, utilization and hold buffers, clock tree, broadcast and pause timing, views, pins and outline, spare cells, the fabric reset structure, and the planted faults of the spare and fabric reset checks |
 | `make units` | the unit testbenches of `tb/unit`, into `build/units/` |
+| `make units-handshake-old` | the reset and handshake checks of the register file and sequencer benches, each required to fail on the RTL of 74a9620 (needs the git history) |
+| `make reset-handshake` | the bench of the core reset across the take and the fabric reset against bus writes, at four clock pairs (`scripts/reset_handshake.sh RTL_FOLDER` tries other RTL) |
+| `make check-fabric-reset`, `check-fabric-reset-faults` | `hresetn` reaches only its synchronizer, the bus reset gate and the response flops, and no configuration flop (on `FABRIC_RESET_NETLIST`, the ECO stage's netlist by default); its planted faults |
 | `make coverage` | the sign-off coverage check alone, into `build/signoff/coverage/` |
 | `make check-views` | reads every hand-off view back with OpenROAD, OpenSTA and KLayout and holds it to the ECO database |
 | `make picture`, `make spare-picture` | the layout picture of the ECO stage's database, and the same with the spare cells highlighted (`scripts/layout_picture.tcl`, `scripts/spare_picture.tcl`), copied to `runs/` by hand |
+| `make integration-figures CHECKS_LOG=...` | prints every figure of the integration notes from this build and the log of its `make signoff`, and fails on a missing or unreadable input (`make integration-figures-faults` plants eleven) |
 | `make pin-table`, `make timing-excerpt` | regenerate the pin and supply tables of the integration notes and the excerpt of `runs/broadcast_pause_timing.rst` |
 | `python3 tests/cases/check_cases.py` | recomputes every committed case with the model (`tests/cases/paths` as its argument for the path count cases) |
 
@@ -260,12 +264,12 @@ without driving cells, netlist, SDC of both modes and SPEF) are written from it 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, microarchitecture, floorplan, integration notes, design review, verification, constraints, own checks |
-| `rtl/` | the design, one module per file (release 1.2's function, frozen and locked) |
-| `tb/` | top-level testbench, SRAM models, unit testbenches |
+| `rtl/` | the design, one module per file (release 1.2's function with the reset mend, frozen at a41f755) |
+| `tb/` | top-level testbench (locked), the reset and handshake bench, SRAM and kit cell models, unit testbenches |
 | `model/`, `tests/cases/` | reference model, table generator, case generator and cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow, one script per stage |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
 | `scripts/` | CI and the project's own checks |
-| `tests/cases/`, `tests/fixtures/` | test inputs the project writes (model cases, spare cell faults), and files taken from elsewhere (release 1.2's pin list) |
+| `tests/cases/`, `tests/fixtures/` | test inputs the project writes (model cases, spare cell and fabric reset faults, the register file and sequencer before the reset mend), and files taken from elsewhere (release 1.2's pin list) |
