@@ -68,3 +68,72 @@ Wall times at eight threads: synthesis 76 s, floorplan 31 s, placement 15 min, c
 and its shift-mode and slew steps 8.5 min, routing 64 min, final 2 min, ECO stage 36 min
 (its detailed route worked over the whole die for four iterations), views 2 min, sign-off
 25 min.
+
+Second whole run, commit a41f755
+--------------------------------
+
+One checkout of a41f755 with an empty build folder, ``make eco views`` at twelve threads
+(a fixed count for this run, to finish within the working day), then in the same checkout
+after pulling the commits up to f11ac9a, which change no input of a flow stage,
+``signoff run signoff/ranging_estimator.toml -j 10 --record`` and ``make -k checks
+THREADS=4`` side by side, the two parts of ``make signoff``.
+
+=====================  ========  ==========  =========  =====  ============  ========
+Stage                  Cells     Setup SS    Hold FF    Ovfl   DRC           Area
+=====================  ========  ==========  =========  =====  ============  ========
+synthesis              67,791                                                9,408
+placement              68,081    +65.9 ps    -14.4 ps                        10,251
+clock tree             70,505    +16.3 ps    +10.0 ps                        10,541
+global route           70,645    +13.2 ps    +10.0 ps   0                    10,556
+final                  70,645    +34.9 ps    +3.7 ps    0      0 (router)    10,556
+ECO stage              70,649    +37.1 ps    +5.3 ps           43 (router)   10,556
+=====================  ========  ==========  =========  =====  ============  ========
+
+The ECO stage inserted four hold buffers. Its detailed route then stopped on DRT-1231 (no
+access point on ``u_path_search.three_q[13]_reg/SE``), the stage could not read the escaped
+pin name, cleared all 69,685 routed nets and routed the whole block again, as in the
+940ee30 run. This time the router ended after 60 iterations with 43 violations (21 shorts,
+10 spacing, 12 on cell pins), most of them between the ``hclk`` root net or a ``clk`` leaf
+net and the supply rails. The mended ECO stage, which clears only the nets around the
+failing pin, is in work and not landed, so the database that the flow signs off is not
+clean.
+
+Wall times at twelve threads: synthesis 81 s, placement 18 min, clock tree 8.4 min,
+routing 44 min, final 2 min, ECO stage 56 min (its whole reroute), views 2 min.
+
+Sign-off of the a41f755 run gave SIGNOFF PASS (1,340 s), with every release 1.3 goal met,
+and every own check passed (``make -k checks``, 1,320 s):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1184 s
+   PASS  routing      6 of 6 items passed, 996 s
+   PASS  drc          3 of 3 items passed, 1145 s
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 42 s
+   SIGNOFF PASS ranging_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The router's own report of the ECO stage kept 43 markers after its last iteration, while
+sign-off's ``routing`` check (its own rule check, tile by tile, with nets of a
+non-default rule held to the LEF's spacing) and its ``drc`` and ``lvs`` checks found
+nothing. The markers are not explained here, and they are listed as open in the README.
+
+=================================  ==============  ==============  ===================
+Item                               3a3c3d6 run     a41f755 run     Target
+=================================  ==============  ==============  ===================
+functional setup at SS             +24.4 ps        +39.7 ps        at least +5 ps
+hold at FF, ``func`` and ``shift``  +6.1 ps         +5.3 ps         at least +5 ps
+``clk`` port registers to mean     20.0 ps         15.1 ps         at most 39.6 ps
+``clk`` insertion at SS            227.0 ps        224.0 ps        at most 250 ps
+SRAM clock pins ahead of the mean  38.7 to 60.9    41.3 to 56.6    at most 60 ps
+total / clock power                75.7 / 4.1 mW   75.7 / 4.1 mW   at most 79.0 / 7.5
+standard-cell area                 10,561 um2      10,556 um2      at most 11,000 um2
+static IR drop                     2.59%           2.59%           at most 3%
+hold buffers                       1,658           1,545           at most 3,000
+placed cells                       70,563          70,649
+gate simulation                    0 of 24         24 of 24
+four-state check                   failed          passed
+=================================  ==============  ==============  ===================
+
+Not run: a clean-checkout ``make signoff`` in one command and ``signoff run --release``
+(release 1.3 is deferred), and a simulation of ``hresetn`` asserted inside a setup window.

@@ -59,6 +59,13 @@ global route, 3a3c3d6  groute                +11.8       0           +10.0 FF  0
 final, 3a3c3d6         final       70,560    +22.6       0           +0.2 FF   0      0 (router)   10,561
 ECO stage, 3a3c3d6     eco         70,563    +22.6       0           +6.1 FF          0 (router)   10,561
 sign-off, 3a3c3d6      sign-off    70,563    +24.4       0           +6.1 FF          clean        10,561
+synthesis, a41f755     synthesis   67,791                                                          9,408
+placement, a41f755     placement   68,081    +65.9       0           -14.4 FF         not run      10,251
+clock tree, a41f755    cts         70,505    +16.3       0           +10.0 FF         not run      10,541
+global route, a41f755  groute      70,645    +13.2       0           +10.0 FF  0      not run      10,556
+final, a41f755         final       70,645    +34.9       0           +3.7 FF   0      0 (router)   10,556
+ECO stage, a41f755     eco         70,649    +37.1       0           +5.3 FF          43 (router)  10,556
+sign-off, a41f755      sign-off    70,649    +39.7       0           +5.3 FF          clean        10,556
 =====================  ==========  ========  ==========  ==========  ========  =====  ===========  ======
 
 WNS and TNS are for setup at the slow corner, hold at the fast corner. Placement figures

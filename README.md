@@ -12,98 +12,106 @@ signed delay in 1/64 sample with its amplitude.
 **Signed off: release 1.2** (commit 015c368, tag `release-1.2`, `runs/release_1.2.rst`):
 `signoff run ... --release` gave SIGNOFF PASS on both of its configurations in the build
 of its clean-checkout run. Release 1.1 was commit c9c8bb8 (tag `release-1.1`), release 1.0
-commit 582f18b (tag `release-1.0`). Every figure of release 1.2 below comes from that run.
+commit 582f18b (tag `release-1.0`).
+
+**The reset mend is built and signed off at the locked limits, not as a release** (RTL freeze at commit a41f755,
+`runs/reset_mend.rst`, `runs/rtl_freeze.rst`). Two faults of the reset logic were mended:
+a core reset that met the take of a start request could lose the request or run an
+aborted round again, and an asynchronously asserted `hresetn` could tear a configuration
+word. The acknowledge that returns to `hclk` is a flop of its own that a core reset cannot
+cut short, and `hresetn` reaches the bus state through a synchronizer and one kit NOR2, so
+that no configuration flop sees the pin. The behaviour is stated in the interface's reset
+table, the specification's Clocks and resets and the integration notes' Start handshake,
+which also give the clock ranges (`clk` 560 MHz to 1.12 GHz, `hclk` 250 to 400 MHz) and
+the minimum lengths (`rst_n` 16 `clk` cycles, `hresetn` 8 `hclk` cycles). The block was
+built again from synthesis with the flow as it stands, spare cells included:
+
+- Run of a41f755 (one checkout, empty build folder, `make eco views THREADS=12`, then the
+  two parts of `make signoff` side by side, `signoff run ... -j 10 --record` and `make -k
+  checks THREADS=4`): SIGNOFF PASS, 29 checks passed (`gatesim` 24 of 24, `goals` 17 of
+  17), `signoff/pending` empty, figures recorded in `runs/signoff.csv`, and every own
+  check passed. The ECO stage routed the whole block again after a DRT-1231, and the
+  router's own report kept 43 markers that sign-off's `routing` and `drc` checks do not
+  find (`runs/reset_mend.rst`).
+- The first such run, of 3a3c3d6, failed only `gatesim` (the AHB-Lite response kept its
+  start state for two edges of the power-up fabric reset), which commit 782d82d mends.
+  Its other figures met every target, `goals` 17 of 17.
+- Tests of the mend, each failing on the RTL before it (commit 74a9620): the handshake
+  bench `tb/reset_handshake_tb.sv` (the fall of `rst_n` swept edge by edge across the take,
+  rounds aborted after `est_ready` rose, fabric resets against bus writes, at the rated
+  clocks and the ends of the ranges; `make reset-handshake`, CI, an extra bench of
+  sign-off and a planted sign-off fault), the fabric reset structure check
+  (`make check-fabric-reset`, 17 planted faults and the old RTL's netlist) and new unit
+  checks of the register file and sequencer (`make units-handshake-old` shows them failing
+  on the old RTL).
 
 **Release 1.3 is in progress and not signed off.** It is the base-layer revision of
-release 1.2: the ECO `paths` is folded into the RTL and testbench, the block is rebuilt from
-synthesis, and spare cells are designed into the floorplan for later metal-only changes.
-Landed so far:
+release 1.2: the ECO `paths` folded into the RTL and testbench, the block rebuilt from
+synthesis, and spare cells designed into the floorplan for later metal-only changes. Its
+work waits while the reset mend lands. Landed so far: the fold (697ed11, release 1.2's
+function; the RTL has since left the locked set for the mend), the unit testbenches of
+release 1.2's function, the retirement of release 1.2's ECO configuration, the spare cells
+(`doc/floorplan.rst`, Spare cells, findings S1 to S17; `runs/spare_cells.rst`; `make
+check-spares`), the release 1.3 goals in `signoff/ranging_estimator.toml`, the supply fix
+of the spare cells and the tree stage's balance change. The reset mend's run is the first
+whole run that passes every release 1.3 goal; open for the release are the mended ECO
+stage and the general ECO tooling (in work, not landed), the hand-off views read from a
+release run, the clean-checkout `make signoff` and `signoff run --release`, and the release
+record.
 
-- The fold (commit 697ed11): the RTL and testbench are release 1.2's (locked), with
-  `PATHS_REGISTER` a bench define in `design.json` and the twelve runs of release 1.2;
-  `signoff run --only lock,design,bench` passes (16 of 16 bench items, 76,602 and 38,148
-  cycles). The RTL freeze moved there (`runs/rtl_freeze.rst`). Synthesis gives 67,294 cells.
-  Coverage and mutants on the folded sources pass (100% lines and branches, survivors 6 and
-  11 as in release 1.2).
-- The unit testbenches test release 1.2's function (`make units`, seven runners, each of
-  the three changed ones failing on release 1.1's RTL).
-- The ECO configuration, patches and make targets that served only release 1.2's ECO are
-  retired; release 1.2's commit keeps them.
-- Spare cells (`doc/floorplan.rst`, Spare cells, reviewed, findings S1 to S17 in
-  `doc/design_review.rst`; `runs/spare_cells.rst`): 57 fixed groups, 2,231 cells, every kind
-  within 22.6 um of every point of the rows, made by `flow/spares.tcl` at the floorplan
-  stage. On the placed database `equiv`, `rtl` and `structure` pass, and `constrained`
-  passes in `signoff run --early`. The own check `make check-spares` (48 verdicts) passes
-  on the placed and tree-stage databases and fails on each of eleven planted faults.
-- The release 1.3 targets that sign-off measures are goals in
-  `signoff/ranging_estimator.toml`; the others are own checks (`check-utilization` for
-  hold buffers, `check-vt`, `check-spares`, `check-pins` for outline and pin order).
+Release 1.2's ECO (its patches, configuration and make targets) runs at commit 015c368
+(tag `release-1.2`). Its scripts that the new layout no longer needs stay in the tree,
+outside the build and CI: `flow/eco_paths.tcl`, `flow/eco_paths_edits.tcl`,
+`scripts/eco_patch.py`, `scripts/eco_frozen_except.py` and `scripts/eco_picture.tcl`, with
+`doc/eco_paths.rst` and `runs/eco_paths.rst`; they run with the files of that commit.
 
-- The first whole run with spare cells (commit 940ee30, in a checkout of its own,
-  `runs/spare_cells.rst`, rows 940ee30 of `runs/runs.rst`): SIGNOFF FAIL with 24 checks
-  passing (`equiv`, `rtl`, `slack`, `clocks`, `electrical`, `drc`, `lvs`, `gatesim` 24 of
-  24 among them) and every own check passing. It failed `grid` and `ir` because the spare
-  cells' supply pins were on no net, which commit 8e3561e mends (the spare check now fails
-  on that database); `goals` on hold at FF (+3.8 ps against +5 ps, `scan_in[0]` into a
-  spare flop that starts chain 0) and on the `clk` port register window (41.2 ps against
-  39.6 ps; sign-off's limit of 44.6 ps is met); and `record`, which the release run writes.
-  Setup +32.2 ps at SS, 75.7 mW with 4.2 mW of clock (3.8 in release 1.2), 10,572 um2 of
-  cells with the spares, 1,540 hold buffers,
-  insertion 227.9 ps.
+![Spare cells of the a41f755 run](runs/spare_cells.png)
 
-Open for release 1.3: the two target misses above, a whole run after the supply fix, the
-mended ECO stage (its summary read hold on nets without parasitics in release 1.2, and in
-the 940ee30 run it cleared every wire on a DRT-1231 whose pin name it could not read) and
-the general ECO tooling, the hand-off views and integration figures from release 1.3's
-database, the clean-checkout `make signoff` and `signoff run --release`, and the release
-record. The table below is release 1.2's.
-
-![Spare cells of the 940ee30 run](runs/spare_cells.png)
-
-Every figure of the next table comes from release 1.2's run of 105db8e (the ECO's database,
-`signoff/ranging_estimator_paths.toml`) unless the row names another. Timing through the
-SRAM macros rests on typical-only views, so those paths are estimates, and so are the
-macros' power and the static drop that follows from it.
+Every figure of the next table comes from the run of a41f755 (the ECO stage's database,
+sign-off with `--record`, whose figures stand in `runs/signoff.csv`) unless the row names
+another. Timing through the SRAM macros rests on typical-only views, so those paths are
+estimates, and so are the macros' power and the static drop that follows from it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | func: setup +33.8 ps (SS), hold +26.4 ps (SS) and +7.2 ps (FF); shift: setup +387.2 ps (SS), hold +26.4 ps (SS) and +7.2 ps (FF); 44,643 endpoints timed (estimate where a path passes an SRAM) | sign-off `slack` |
+| Core clock | 1.12 GHz (892.857 ps) at SS, 0.63 V, 100 C, 5% OCV | func: setup +39.7 ps (SS), hold +13.4 ps (SS) and +5.3 ps (FF); shift: setup +398.8 ps (SS), hold +13.4 ps (SS) and +5.3 ps (FF); 44,895 endpoints timed (estimate where a path passes an SRAM) | sign-off `slack` |
 | Fabric clock | 400 MHz | met at every corner in both modes | sign-off `slack` |
+| Clock ranges | | `clk` 560 MHz to 1.12 GHz, `hclk` 250 to 400 MHz; the resets and the start handshake tested at the four ends | `make reset-handshake` |
 | Round length | 64,000 cycles at 8 lanes, 85,333 at 6 | 76,602 cycles at 6 lanes (`PATHS = 3`, 38,148 at `PATHS = 0`); 52,167 at 8 lanes on the RTL (release 1.1) | sign-off `bench_round_cycles`; runs/eight_lane_round.rst |
-| Results | bit-exact against the reference model | 12 runs pass on the patched RTL and, from random and all-ones starts, on the resynthesized and the ECO's netlists (24 of 24); lines and branches 100% (three points excluded); SRAM accesses counted and frozen with pause; mutants 28 of 30 and 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Results | bit-exact against the reference model | 12 runs pass on the RTL and, from random and all-ones starts, on the synthesized and the ECO stage's netlists (24 of 24); lines and branches 100% (three points excluded); SRAM accesses counted and frozen with pause; mutants 28 of 30 and 20 of 20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Lane count | 6 to 10 | 6 | runs/synthesis_lane_count.rst |
-| Placed cells | about 50,000 | 68,475 routed (release 1.1's 68,394 with 118 added and 37 removed; 1,532 hold buffers, 922 cells in the clk tree and 24 in the hclk tree) | sign-off `frozen`; runs/clock_tree_redesign.rst |
-| Outline | 3:2 at 56% starting utilization | 55.8% at synthesis, 59.2% routed; die 1.4996:1, 34,040 um2 | sign-off `goals`, `size` |
-| SLVT share | at most 35% of cells | 12.8% of cells (the clk tree is SLVT) | `make check-vt` |
-| Pause freeze | last flop frozen within 3 cycles | 3 cycles for flops and SRAM enables over 276 pauses on the ECO's netlist (7_eco.v), with release 1.2's bench | `make checks-paths`, runs/pause_regression.rst |
-| Pause and tone paths | single cycle, no exception | tone +495.0 ps setup (SS), +9.3 ps hold (FF); pause +185.3 ps and +18.6 ps; none of the 15 SDC lines touches them | `make check-timing-report`, runs/broadcast_pause_timing.rst |
-| Clock tree | clock pins at most 60 ps at TT; port registers within 5% of the period of their mean | clock-pin slew 31.1 ps worst; port registers within 26.8 ps of the mean (limit 44.6); insertion 228.0 ps mean, 65.9 ps spread at SS (155.7 ps at FF); no delay chain; SRAM clock pins 34 to 53 ps ahead of the register mean at SS, 21 to 36 ps at FF | sign-off `clocks`; clock tree check |
-| Power | | 75.2 mW on the workload, 54.1 mW of it in the SRAM macros (estimate: typical-only SRAM views plus assumed macro power), clock 3.8 mW | sign-off `power` |
+| Placed cells | about 50,000 | 70,649 routed with 2,231 spare cells (68,418 of the function; 1,545 hold buffers) | sign-off `size`, `make check-spares`, `make check-utilization` |
+| Outline | 3:2 at 56% starting utilization | 55.9% at synthesis, 59.8% routed; die 1.4996:1, 34,040 um2 | sign-off `goals`, `size` |
+| SLVT share | at most 35% of cells | 13.2% of cells (the clk tree is SLVT) | `make check-vt` |
+| Pause freeze | last flop frozen within 3 cycles | 3 cycles for flops and SRAM enables over 276 pauses on the ECO stage's netlist | `make check-pause` |
+| Pause and tone paths | single cycle, no exception | tone +522.3 ps setup (SS), +14.9 ps hold (FF); pause +209.2 ps and +18.5 ps | `make check-timing-report` |
+| Clock tree | clock pins at most 60 ps at TT; port registers within 5% of the period of their mean | clock-pin slew 32.6 ps worst; port registers within 15.1 ps of the mean (limit 44.6); insertion 224.0 ps mean, 48.9 ps spread at SS (38.2 ps at FF); no delay chain; SRAM clock pins 41 to 57 ps ahead of the register mean at SS, 21 to 34 ps at FF | sign-off `clocks`; `make check-clock-tree` |
+| Power | | 75.7 mW on the workload, 54.1 mW of it in the SRAM macros (estimate: typical-only SRAM views plus assumed macro power), clock 4.1 mW | sign-off `power` |
 | Static IR drop | 3% per rail | 2.59% (18.1 mV) on VDD (estimate, with the macros' power) | sign-off `ir` |
 | DRC, LVS | clean | clean (KLayout deck on 74 of 368 windows; LVS by metal trace, macros as black boxes) | sign-off `drc`, `lvs` |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SDC, SPEF | all written from the ECO's database and read back by the tools (4 of 4 readers pass); the integration figures of doc/integration.rst are from release 1.1's views | `make eco-paths-views`, `make checks-paths`, doc/integration.rst |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SDC, SPEF | all written from the ECO stage's database and read back by the tools (4 of 4 readers pass); the integration figures of doc/integration.rst are from this run | `make check-views`, doc/integration.rst |
 
 ## What is closed and what is open
 
-Release 1.3 targets, measured on the ECO stage's database of the first whole run with
-spare cells (commit 940ee30, `runs/spare_cells.rst`; sign-off without `--record`, own checks
-of commit 95574c3), not a release run:
+Release 1.3 targets, measured on the ECO stage's database of the reset mend's run of
+a41f755 (`runs/reset_mend.rst`; sign-off with `--record`, own checks of the same build), not
+a release run:
 
-| Item | Release 1.2 | Release 1.3 target | 940ee30 run | Judged by |
+| Item | Release 1.2 | Release 1.3 target | a41f755 run | Judged by |
 |---|---|---|---|---|
-| Sign-off, same locked limits | SIGNOFF PASS | SIGNOFF PASS, `signoff/pending` empty | SIGNOFF FAIL: `grid` and `ir` (spare supplies, mended in 8e3561e), `goals` (two rows below), `record` | `signoff run signoff/ranging_estimator.toml` |
+| Sign-off, same locked limits | SIGNOFF PASS | SIGNOFF PASS, `signoff/pending` empty | SIGNOFF PASS, 29 checks, pending empty | `signoff run signoff/ranging_estimator.toml` |
 | Function | 12 runs, gate simulation 24 of 24 | release 1.2's bench on the RTL and both netlists, coverage and mutants at sign-off's bars | bench 16 of 16, gate simulation 24 of 24, lines and branches 100%, mutants pass (survivors 6 and 11) | `bench`, `gatesim`, `coverage`, `mutants` |
 | Outline, pin sides and pin order | 225.936 x 150.660 um die | unchanged | unchanged (die, core and 308 pins equal to release 1.2's list) | `make check-pins` |
-| Functional setup at SS | +33.8 ps | at least +5 ps | +32.2 ps | goal |
-| Hold at FF, both modes | +7.2 ps | at least +5 ps | **+3.8 ps, missed** | goals |
-| Hold buffers after the ECO stage | 1,532 | at most 3,000 | 1,540 | `make check-utilization` |
-| `clk` port registers against their mean | 26.8 ps | at most 39.6 ps | **41.2 ps, missed** (sign-off's limit 44.6 ps met) | goal `port_skew_ns` |
-| `clk` insertion at SS, register mean | 228.0 ps | at most 250 ps, no delay chain | 227.9 ps, longest series 1 | goal, clock tree check |
-| Total / clock power on the workload | 75.2 / 3.8 mW | at most 79.0 / 7.5 mW | 75.7 / 4.2 mW | goals |
-| Standard-cell area, spare cells included | 10,344 um2 | at most 11,000 um2 | 10,572 um2 (236 of spare cells) | goal |
-| Spare cells | none | at least 1.5% of the function's placed cells; every kind within 25 um | 2,231 cells, 3.26% of 68,354; every kind within 22.6 um | `make check-spares` |
+| Functional setup at SS | +33.8 ps | at least +5 ps | +39.7 ps | goal |
+| Hold at FF, both modes | +7.2 ps | at least +5 ps | +5.3 ps | goals |
+| Hold buffers after the ECO stage | 1,532 | at most 3,000 | 1,545 | `make check-utilization` |
+| `clk` port registers against their mean | 26.8 ps | at most 39.6 ps | 15.1 ps | goal `port_skew_ns` |
+| `clk` insertion at SS, register mean | 228.0 ps | at most 250 ps, no delay chain | 224.0 ps, no chain | goal, clock tree check |
+| Total / clock power on the workload | 75.2 / 3.8 mW | at most 79.0 / 7.5 mW | 75.7 / 4.1 mW | goals |
+| Standard-cell area, spare cells included | 10,344 um2 | at most 11,000 um2 | 10,556 um2 (236 of spare cells) | goal |
+| Spare cells | none | at least 1.5% of the function's placed cells; every kind within 25 um | 2,231 cells, 3.26% of 68,418 | `make check-spares` |
 | Four-station round, `PATHS = 3` / `PATHS = 0` | 76,602 / 38,148 cycles | unchanged | 76,602 / 38,148 | goals |
-| SLVT share, static IR drop | 12.8%, 2.59% | at most 35%, at most 3% | 12.7%; drop not measured (`ir` stopped on the unpowered spare cells) | `make check-vt`, goal |
+| SLVT share, static IR drop | 12.8%, 2.59% | at most 35%, at most 3% | 13.2%, 2.59% | `make check-vt`, goal |
 
 Release 1.2 targets (ECO `paths`), measured on the ECO's database of release 1.2's
 clean-checkout run of 105db8e (`runs/release_1.2.rst`; sign-off with `--record`, whose
@@ -143,8 +151,13 @@ Closed:
 - Specification, interface, unit contract, floorplan, integration notes, constraints and
   design review table (`doc/`), with the review of the release 1.1 clock tree (C1 to C7).
 - Reference model and generated test cases (`model/`, `tests/cases/`).
-- RTL frozen at six lanes, with the self-checking testbench (locked with the cases for
-  release 1.1). Sign-off's `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`,
+- RTL frozen at six lanes (last at a41f755, the reset mend), with the self-checking
+  testbench (locked with the cases).
+- The reset mend: the returned start acknowledge and the `hresetn` synchronizer in the RTL,
+  the documents (resets, handshake, clock ranges, the eight interface gaps), and its tests:
+  the handshake bench at four clock pairs, the fabric reset structure check with its
+  faults, and the unit checks, each failing on the RTL before the mend
+  (`runs/reset_mend.rst`, `doc/verification.rst`, `doc/checks.rst`). Sign-off's `lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`,
   `equiv`, `rtl`, `structure` and `crossings` pass.
 - The flow from synthesis to GDS, with scan (eight chains grouped by clock net), the `clk`
   tree of the tree stage's own (H-tree trunk, one depth for every register, SLVT buffers,
@@ -178,17 +191,20 @@ Closed:
   `runs/eco_paths.rst`, with the layout of the patch's cells in `runs/eco_paths.png`).
 
 Open and weak:
-- Release 1.3 misses two of its targets in the 940ee30 run: hold at FF +3.8 ps against +5 ps
-  (the ECO stage read +5.9 ps on the same path with its own extraction) and the `clk` port
-  register window 41.2 ps against 39.6 ps (the branch of `lanes[5].u_lane.u_table_gate`
-  left at `HB2xp67` and late by a balance loop that swung until its rounds ran out). The
-  tree stage now keeps each branch at its nearest size (latest branch register 286.9 ps
-  against 305.9 ps in the tree stage's estimate); neither miss has been judged on a routed
-  database since (`runs/spare_cells.rst`).
-- The ECO stage of the flow, in the 940ee30 run, could not read the escaped pin name of a
-  DRT-1231 and cleared every routed net before routing again (53 minutes). Its summary
-  still times the nets that its own repair adds without wires until its last extraction.
-  A mended stage and general ECO tooling are in work and not landed.
+- The ECO stage of the flow cannot read the escaped pin name of a DRT-1231 and clears every
+  routed net before routing again: in the 940ee30 run (53 minutes) and in the run of
+  a41f755, but not in that of 3a3c3d6. Its summary still times the nets that its own repair
+  adds without wires until its last extraction; in the 3a3c3d6 run it read the same hold
+  figure as sign-off (+6.1 ps). A mended stage and general ECO tooling are in work and not
+  landed.
+- The reset mend rests on reasoning and a structure check where simulation cannot reach:
+  no simulation asserts `hresetn` inside a setup window, the NOR2's freedom from glitches
+  is the kit cell's, and the fabric reset check finds the synchronizer, the gate and the
+  flops by name. The `est_ready` bound of the interface comes from random runs of the
+  ingest unit, not a proof. The locked testbench and the four-state bench apply `hresetn`
+  for 5 `hclk` cycles, below the new minimum of 8; the handshake bench tests at 8.
+- `tests/cases/reset_handshake/rtl_74a9620` repeats the register file and sequencer before
+  the mend on purpose, as the bad input of the handshake bench and its sign-off fault.
 - Release 1.2's listed miss (release 1.1's testbench on release 1.2 fails on its read of
   0x020) stays with release 1.2; that run is not made from release 1.3 on.
 - Surviving mutants 6 and 11 (`sequencer.v` and `detector.v`), judged unobservable at the
