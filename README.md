@@ -197,6 +197,10 @@ Open and weak:
   adds without wires until its last extraction; in the 3a3c3d6 run it read the same hold
   figure as sign-off (+6.1 ps). A mended stage and general ECO tooling are in work and not
   landed.
+- In the run of a41f755 the router's report of the ECO stage's whole reroute kept 43
+  markers (21 shorts, 10 spacing, 12 on cell pins, most between a clock net and a supply
+  rail), which sign-off's `routing`, `drc` and `lvs` checks do not find. They are not
+  explained (`runs/reset_mend.rst`).
 - The reset mend rests on reasoning and a structure check where simulation cannot reach:
   no simulation asserts `hresetn` inside a setup window, the NOR2's freedom from glitches
   is the kit cell's, and the fabric reset check finds the synchronizer, the gate and the
