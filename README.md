@@ -223,7 +223,9 @@ Open and weak:
   0.135 um short). Its clock tracing passes only buffers, inverters and delay cells.
 - The spare cells' keep-outs for the tone broadcast come from release 1.2's placement,
   since the groups are fixed before placement.
-- Small repeats that `duplicates` lists: the phase generators of the lane and the updater
+- Small repeats that `duplicates` lists: the handshake bench's port declarations and the
+  instances of the design, beat source and result sink against the locked benches, the
+  register file unit bench's timed runs (by shape), the phase generators of the lane and the updater
   (10 lines) and the canceller and path search (8 lines) in the frozen RTL, two register
   checks of the locked testbench (8 lines, by shape), the clock report block of
   `flow/cts.tcl` against that of `flow/final.tcl` (6 lines, by shape), the core box of
