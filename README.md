@@ -35,7 +35,9 @@ built again from synthesis with the flow as it stands, spare cells included:
   find (`runs/reset_mend.rst`).
 - The first such run, of 3a3c3d6, failed only `gatesim` (the AHB-Lite response kept its
   start state for two edges of the power-up fabric reset), which commit 782d82d mends.
-  Its other figures met every target, `goals` 17 of 17.
+  Its own checks failed the four-state check for the same cause and the clock tree check
+  on an SRAM clock pin 60.9 ps ahead of the register mean (limit 60 ps; 56.6 ps in the
+  a41f755 run); every sign-off goal was met.
 - Tests of the mend, each failing on the RTL before it (commit 74a9620): the handshake
   bench `tb/reset_handshake_tb.sv` (the fall of `rst_n` swept edge by edge across the take,
   rounds aborted after `est_ready` rose, fabric resets against bus writes, at the rated
