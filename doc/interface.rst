@@ -243,14 +243,25 @@ Minimum lengths, which hold at every clock pair in the ranges of the Ports table
   such a round to the first transfer after the release. The minimum of 8 leaves more than
   one hclk cycle beyond that.
 * Both together: each for its own minimum, overlapping by at least three clk cycles and one
-  hclk cycle (at most 9.4 ns, with ``clk`` at 560 MHz and ``hclk`` at 250 MHz). ``rst_n``
-  then falls at least three clk cycles before the last hclk edge that samples ``hresetn``
-  low, so the core reset state, two clk edges and one crossing bound after ``rst_n`` falls,
-  reaches the first stage of its synchronizer in the register file by that edge. ``hresetn``
-  falls at least one hclk cycle before ``rst_n`` rises, so e1 comes before the end of the
-  core reset reaches that stage. Both synchronizers have two stages, so the register file
-  sees both resets together on at least one hclk edge and clears the configuration
-  registers.
+  hclk cycle (at most 9.4 ns, with ``clk`` at 560 MHz and ``hclk`` at 250 MHz), and with
+  ``hresetn`` falling at least three hclk cycles and one clk cycle before ``rst_n`` rises
+  (at most 13.8 ns, at the same pair).
+
+  With the overlap, ``rst_n`` falls at least three clk cycles before the last hclk edge that
+  samples ``hresetn`` low, so the core reset state, two clk edges and one crossing bound
+  after ``rst_n`` falls, reaches the first stage of its synchronizer in the register file by
+  that edge. ``hresetn`` falls more than one hclk cycle before ``rst_n`` rises, so e1 comes
+  before the end of the core reset reaches that stage. Both synchronizers have two stages,
+  so the register file sees both resets together on at least one hclk edge and clears the
+  configuration registers.
+
+  The request is cleared on e3, at most three hclk cycles after ``hresetn`` falls, and
+  reaches the first stage of the request synchronizer within one crossing bound, no longer
+  than one clk cycle. The first request that the core can take after its reset is the one
+  that this stage samples on the first clk edge after ``rst_n`` rises, so with ``hresetn``
+  falling that early the core, once out of its reset, never takes a request that the fabric
+  reset clears. With less, a request flop that powers up set can be taken as the core reset
+  ends, and a round runs on the power-up configuration without a ``START``.
 
 The stream ports take no transfer from c2 until the core reset ends, and a bus transfer that
 ends after e3 has no effect until the fabric reset ends. A transfer in the first cycle after
