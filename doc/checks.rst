@@ -169,7 +169,10 @@ Four-state reset
 Icarus simulates the synthesized netlist with all flops, latches and SRAM words at X. Both
 resets are applied together from time 0 (``rst_n`` for its minimum of 16 clk cycles,
 ``hresetn`` for 5 hclk cycles, three fewer than its minimum in *Interface*, Resets, which
-covers a start handshake that no power-up has) with both clocks running. The run lasts about 340 clk cycles and reads ``STATUS`` twice. It fails when:
+covers a start handshake that a power-up within that section's rules does not have;
+``rst_n`` rises 14.3 ns after ``hresetn`` falls, more than the 8.4 ns that those rules ask
+at 400 MHz) with both clocks running. The run lasts about 340 clk cycles and reads
+``STATUS`` twice. It fails when:
 
 * ``est_ready`` or ``res_valid`` is X or Z on any clk edge from the third on, or high while
   ``rst_n`` is low

@@ -135,10 +135,13 @@ We chose the bound as follows.
   2500 + 2 x 892.857 = 4286 ps after the last configuration change, with both clocks at the
   fast ends of their ranges, and later at any slower pair. The bound has the configuration
   settled after 892.857 ps, which leaves 3393 ps. This holds only with the clocks within
-  their ranges and ``hresetn`` at least its minimum length (*Interface*, Resets). With
-  ``clk`` far below its range (100 MHz, for example), the core can take a request that a
-  fabric reset has cleared after the first writes that follow the reset, and the
-  configuration then changes as the shadow registers load.
+  their ranges, ``hresetn`` at least its minimum length and, when both resets are applied
+  together, ``hresetn`` falling early enough before ``rst_n`` rises (*Interface*, Resets).
+  With ``clk`` far below its range (100 MHz, for example), the core can take a request that
+  a fabric reset has cleared after the first writes that follow the reset, and the
+  configuration then changes as the shadow registers load. With ``hresetn`` falling too
+  late before ``rst_n`` rises, the core can take a request that powered up set while the
+  fabric reset clears the configuration.
 
 ``hresetn`` needs no exception, although its assertion may be asynchronous. The pin reaches
 the first stage of ``u_register_file.u_fabric_reset_sync``, input A of the kit cell

@@ -65,7 +65,7 @@ scheme = "qualified"
 from = ["u_register_file.cfg*"]
 to = ["u_sequencer.shadow*"]
 gated_by = ["u_sequencer.request_sync_reg"]
-reason = "configuration held still from the request to the end of the round and loaded once the synchronized request is seen, with clk between 560 MHz and 1.12 GHz, hclk between 250 and 400 MHz and hresetn low for at least 8 hclk cycles"
+reason = "configuration held still from the request to the end of the round and loaded once the synchronized request is seen, with clk between 560 MHz and 1.12 GHz, hclk between 250 and 400 MHz and hresetn low for at least 8 hclk cycles, falling at least three hclk cycles and one clk cycle before rst_n rises when both resets are applied"
 
 # UNREAD INPUTS
 [[allow]]

@@ -32,7 +32,9 @@ built again from synthesis with the flow as it stands, spare cells included:
   17), `signoff/pending` empty, figures recorded in `runs/signoff.csv`, and every own
   check passed. The ECO stage routed the whole block again after a DRT-1231, and the
   router's own report kept 43 markers that sign-off's `routing` and `drc` checks do not
-  find (`runs/reset_mend.rst`).
+  find (`runs/reset_mend.rst`). The RTL, constraints, flow and benches are unchanged since
+  a41f755, and the sign-off configuration but for the words of the qualified crossing's
+  reason.
 - The first such run, of 3a3c3d6, failed only `gatesim` (the AHB-Lite response kept its
   start state for two edges of the power-up fabric reset), which commit 782d82d mends.
   Its own checks failed the four-state check for the same cause and the clock tree check
@@ -47,17 +49,17 @@ built again from synthesis with the flow as it stands, spare cells included:
   checks of the register file and sequencer (`make units-handshake-old` shows them failing
   on the old RTL).
 
-**Release 1.3 is in progress and not signed off.** It is the base-layer revision of
+**Release 1.3 is not signed off.** It is the base-layer revision of
 release 1.2: the ECO `paths` folded into the RTL and testbench, the block rebuilt from
-synthesis, and spare cells designed into the floorplan for later metal-only changes. Its
-work waits while the reset mend lands. Landed so far: the fold (697ed11, release 1.2's
+synthesis, and spare cells designed into the floorplan for later metal-only changes. No
+work on it is under way. Landed so far: the fold (697ed11, release 1.2's
 function; the RTL has since left the locked set for the mend), the unit testbenches of
 release 1.2's function, the retirement of release 1.2's ECO configuration, the spare cells
 (`doc/floorplan.rst`, Spare cells, findings S1 to S17; `runs/spare_cells.rst`; `make
 check-spares`), the release 1.3 goals in `signoff/ranging_estimator.toml`, the supply fix
 of the spare cells and the tree stage's balance change. The reset mend's run is the first
 whole run that passes every release 1.3 goal; open for the release are the mended ECO
-stage and the general ECO tooling (in work, not landed), the hand-off views read from a
+stage and the general ECO tooling (begun, not landed), the hand-off views read from a
 release run, the clean-checkout `make signoff` and `signoff run --release`, and the release
 record.
 
@@ -197,7 +199,7 @@ Open and weak:
   routed net before routing again: in the 940ee30 run (53 minutes) and in the run of
   a41f755, but not in that of 3a3c3d6. Its summary still times the nets that its own repair
   adds without wires until its last extraction; in the 3a3c3d6 run it read the same hold
-  figure as sign-off (+6.1 ps). A mended stage and general ECO tooling are in work and not
+  figure as sign-off (+6.1 ps). A mended stage and general ECO tooling were begun and are not
   landed.
 - In the run of a41f755 the router's report of the ECO stage's whole reroute kept 43
   markers (21 shorts, 10 spacing, 12 on cell pins, most between a clock net and a supply
@@ -209,6 +211,11 @@ Open and weak:
   flops by name. The `est_ready` bound of the interface comes from random runs of the
   ingest unit, not a proof. The locked testbench and the four-state bench apply `hresetn`
   for 5 `hclk` cycles, below the new minimum of 8; the handshake bench tests at 8.
+- The power-up order of the two resets (`hresetn` falls at least three `hclk` cycles and
+  one `clk` cycle before `rst_n` rises, *Interface*, Resets) rests on reasoning from the
+  RTL. No bench of the project starts from a power-up state with the start request set
+  and the resets at that least lead, or below it; the power-up resets of the benches
+  come with a longer lead.
 - `tests/cases/reset_handshake/rtl_74a9620` repeats the register file and sequencer before
   the mend on purpose, as the bad input of the handshake bench and its sign-off fault.
 - Release 1.2's listed miss (release 1.1's testbench on release 1.2 fails on its read of
