@@ -220,7 +220,11 @@ both low                         From e3 to the second hclk edge that samples ``
                                  configuration only if ``CORE_RESET`` is still high on e3. This
                                  holds whenever ``hresetn`` falls at least one hclk cycle
                                  before ``rst_n`` rises, and never when it falls three clk
-                                 cycles or more after it.
+                                 cycles or more after it. If ``hresetn`` falls at least
+                                 three hclk cycles and one clk cycle before ``rst_n`` rises
+                                 (minimum lengths, below), the core never takes the request
+                                 that the fabric reset clears; if it falls later, the core
+                                 can take it as the core reset ends and run that round.
 ===============================  ==============================================================
 
 Beats transferred before c2 are lost with the round. After the reset, each station's stream
